@@ -121,7 +121,7 @@ case                                        outcome
 configuration line during a frame            frame ends with a line error; the line is committed if valid; values apply at the next start of frame
 configuration line during the flush          committed if valid; the flush continues; values apply at the next start of frame
 two configuration lines before a frame      the later one wins
-start of frame during the flush             early start of frame: error event, the flush stops (no further flush words are read, beats already read still leave, so the last output row can end without ``tlast``), the stopped frame's bank stays not valid, and the new frame starts normally: pending configuration applied, banks swapped
+start of frame during the flush             early start of frame: error event, the flush stops (no further flush words are read, beats already read still leave with the new frame's configuration, so the last output row can end without ``tlast`` and its content is not specified), the stopped frame's bank stays not valid, and the new frame starts normally: pending configuration applied, banks swapped
 start of frame during a frame               the same as during the flush; the interrupted frame's output stops as for a line error
 start of frame while BIST is requested      discarded with the rest of its line, error event
 start of frame after a line error           a normal start of frame; the bank written by the failed frame is not valid

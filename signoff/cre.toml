@@ -1,0 +1,41 @@
+include = "signoff/cre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cre/1_synth.v"
+odb = "build/cre/6_final.odb"
+gds = "build/cre/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/cre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cre_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, released through the two-stage synchronizer cre_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer so that scan controls every flop; the reset is static during shift"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis; the RTL declares the ports with scan_out tied low"
