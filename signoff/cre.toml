@@ -39,3 +39,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL declares the ports with scan_out tied low"
+
+# OWN CHECKS
+[[fault]]
+name = "macro_turned"
+build = "CHECK_DATABASE=build/cre/3_place_global.odb FLOORPLAN_FAULT=turn_macro openroad -exit -no_init scripts/check_floorplan.tcl"
+command = "CHECK_DATABASE=build/cre/3_place_global.odb openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "is R0, not R90"
+needs = ["build/cre/3_place_global.odb", "build/cre/2_floorplan.odb"]

@@ -1,0 +1,43 @@
+SHELL := /bin/bash
+THREADS ?= 4
+SIGNOFF_CORES ?= 8
+export THREADS
+export TMPDIR := /tmp
+
+.PHONY: all test ci model-test cases bench early check-floorplan signoff clean
+
+all: place
+
+include flow/flow.mk
+
+# MODEL AND CASES
+model-test:
+	python3 -m model.test_model
+
+cases:
+	python3 tests/gen_cases.py
+
+# FUNCTION
+bench:
+	signoff run signoff/cre.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# PLACED DATABASE
+PLACED ?= build/cre/3_place_global.odb
+
+early: place_global
+	signoff run signoff/cre.toml --early $(PLACED) -j $(SIGNOFF_CORES) --out build/signoff/early
+
+check-floorplan: place_global
+	CHECK_DATABASE=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+ci: model-test bench place_global early check-floorplan
+
+test: ci
+
+# RELEASE
+signoff:
+	signoff run signoff/cre.toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/cre build/signoff

@@ -1,0 +1,50 @@
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+FLOW_RESULTS := build/cre
+FLOW_REPORTS := $(FLOW_RESULTS)/reports
+FLOW_LOGS := $(FLOW_RESULTS)/logs
+FLOW_ENV := RESULTS=$(FLOW_RESULTS) REPORTS=$(FLOW_REPORTS) THREADS=$(THREADS) TMPDIR=/tmp
+OPENROAD := openroad -no_init -no_splash -exit
+FLOW_COMMON := flow/common.tcl
+FLOW_SDC := constraints/cre_func.sdc constraints/cre_shift.sdc
+
+# Run a stage with its log in build/cre/logs, and show the log's end if it fails.
+define run_stage
+	@mkdir -p $(FLOW_REPORTS) $(FLOW_LOGS)
+	@echo "$(1): log in $(FLOW_LOGS)/$(1).log"
+	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: synth floorplan scan pdn place_global place
+
+synth: $(FLOW_RESULTS)/1_synth.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+scan: $(FLOW_RESULTS)/2_scan.odb
+pdn: $(FLOW_RESULTS)/2_pdn.odb
+place_global: $(FLOW_RESULTS)/3_place_global.odb $(FLOW_REPORTS)/3_place_global_shift.txt
+place: $(FLOW_RESULTS)/3_place.odb
+
+# SYNTHESIS
+$(FLOW_RESULTS)/1_synth.v: flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(wildcard design.json) $(wildcard rtl/*.sv)
+	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
+
+# FLOORPLAN
+$(FLOW_RESULTS)/2_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.v
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_RESULTS)/2_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_floorplan.odb
+	$(call run_stage,2_scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW_RESULTS)/2_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_scan.odb
+	$(call run_stage,2_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_place_global.odb: flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/2_pdn.odb
+	$(call run_stage,3_place_global,$(OPENROAD) flow/place_global.tcl)
+
+$(FLOW_REPORTS)/3_place_global_shift.txt: flow/check_mode.tcl $(FLOW_RESULTS)/3_place_global.odb
+	$(call run_stage,3_place_global_shift,MODE=shift $(OPENROAD) flow/check_mode.tcl)
+
+$(FLOW_RESULTS)/3_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/3_place_global.odb $(FLOW_REPORTS)/3_place_global_shift.txt
+	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
