@@ -307,9 +307,9 @@ stage                                           cycles   registered at (beat 0)
 SRAM read to DOUT capture register              1        R+1
 rotation network to window rows                 1        R+2
 right-hand neighbours from the next word        2        R+4
-fine-scale vertical sums                        1        R+5
-fine-scale horizontal sums                      1        R+6
-fine-scale rounding, centre luma                1        R+7
+column sums of the next word                    1        R+5
+beat slice, horizontal pair sums                1        R+6
+weighted sum and rounding, centre luma          1        R+7
 log2 (four lanes)                               4        R+11
 log ratios and weighted sum                     3        R+14
 gain limit                                      1        R+15
@@ -319,9 +319,12 @@ saturation and output register                  1        R+21
 ==============================================  =======  ======================
 
 Beat 1 of a word leaves one cycle after beat 0, at R+22. The bound is 24
-cycles, so two cycles are spare. Reconstruction runs beside the fine scale and
-log2 and delivers ``M64``, ``M256`` and ``T`` at R+11. The statistics take
-their quads from the same window stage and have no latency bound of their own.
+cycles, so two cycles are spare. The vertical sums are formed once per word,
+as the word reaches the window rows, so no stage holds both the beat
+selection and a vertical sum. Reconstruction starts from the beat position,
+one cycle ahead of the slice, and delivers ``M64``, ``M256`` and ``T`` at
+R+11. The statistics take their quads with the slice and have no latency
+bound of their own.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -333,7 +336,7 @@ and the raw centre samples without delay lines of its own.
 ==================  ========  ===================================================
 unit                latency   carries
 ==================  ========  ===================================================
-``cre_fine_scale``  3         7x8 window slice in, ``Yc``, ``F`` and centre ``P`` per lane out
+``cre_fine_scale``  2         eight ``V`` and four luma column sums in, ``Yc``, ``F`` and centre ``P`` per lane out
 ``cre_log2``        4         one 16-bit value in, one Q5.11 value out
 ``cre_recon``       7         row, column and row flags in, ``M64``, ``M256``, ``T`` and the bank's valid bit out
 ``cre_restore``     4         ``Lc``, ``Lf``, ``M64``, ``M256``, ``T`` per lane in, limited ``g`` out
@@ -341,11 +344,24 @@ unit                latency   carries
 ``cre_gain``        3         ``P``, ``M``, ``n`` in, 12-bit output register
 ==================  ========  ===================================================
 
-The window slice presented with beat ``k`` of centre word ``c`` holds, for
-each of the seven window rows, the eight columns ``4c + 2k - 3`` to
-``4c + 2k + 4``. The two centre pixels of the beat are columns 3 and 4 of the
-slice. The statistics quad of a beat on an odd row ``y`` is columns 3 and 4 of
-window rows 2 and 3.
+The window registers ``V`` and the luma column sum (rows 2 to 4 weighted
+1, 2, 1) of each column of a word in the cycle after the word reaches the
+window rows, and keeps them for the incoming, centre and older word. It
+presents two groups to the datapath:
+
+==============  ================  ================================================================
+group           beat 0            content
+==============  ================  ================================================================
+beat position   cycle after R+4   ``x``, ``y``, row and frame flags, to ``cre_recon``
+slice           cycle after R+5   ``V`` and luma column sums, the quad, ``x``, ``y`` and flags, to ``cre_fine_scale`` and ``cre_stats``
+==============  ================  ================================================================
+
+The slice of beat ``k`` of centre word ``c`` holds ``V`` of the eight
+columns ``4c + 2k - 3`` to ``4c + 2k + 4`` and the luma column sums of
+columns ``4c + 2k - 1`` to ``4c + 2k + 2``, mirrored at the left and right
+edges as pixel columns are. Its quad is columns ``4c + 2k`` and
+``4c + 2k + 1`` of window rows 2 and 3. The row 3 pair is the centre ``P``
+of the two lanes, and the statistics use the quad on odd rows ``y``.
 
 Memories
 --------

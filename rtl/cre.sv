@@ -223,33 +223,47 @@ module cre (
 
   // WINDOW
   logic         win_valid;
-  logic [895:0] win_slice;
   logic [10:0]  win_x;
   logic [10:0]  win_y;
   logic         win_row_first;
   logic         win_row_last;
   logic         win_frame_first;
-  logic         win_frame_last;
+  logic         slice_valid;
+  logic [175:0] slice_sums;
+  logic [71:0]  slice_luma;
+  logic [63:0]  slice_quad;
+  logic [10:0]  slice_x;
+  logic [10:0]  slice_y;
+  logic         slice_row_last;
+  logic         slice_frame_first;
+  logic         slice_frame_last;
 
   cre_window u_window (
-    .clk             (clk),
-    .rst_n           (sync_rst_n),
-    .scan_en         (scan_en),
-    .rows            (window_rows),
-    .shift           (window_shift),
-    .shift_first     (window_first),
-    .shift_tail      (window_tail),
-    .row_y           (window_y),
-    .row_top         (window_top),
-    .row_bottom      (window_bottom),
-    .win_valid       (win_valid),
-    .win_slice       (win_slice),
-    .win_x           (win_x),
-    .win_y           (win_y),
-    .win_row_first   (win_row_first),
-    .win_row_last    (win_row_last),
-    .win_frame_first (win_frame_first),
-    .win_frame_last  (win_frame_last)
+    .clk               (clk),
+    .rst_n             (sync_rst_n),
+    .scan_en           (scan_en),
+    .rows              (window_rows),
+    .shift             (window_shift),
+    .shift_first       (window_first),
+    .shift_tail        (window_tail),
+    .row_y             (window_y),
+    .row_top           (window_top),
+    .row_bottom        (window_bottom),
+    .win_valid         (win_valid),
+    .win_x             (win_x),
+    .win_y             (win_y),
+    .win_row_first     (win_row_first),
+    .win_row_last      (win_row_last),
+    .win_frame_first   (win_frame_first),
+    .slice_valid       (slice_valid),
+    .slice_sums        (slice_sums),
+    .slice_luma        (slice_luma),
+    .slice_quad        (slice_quad),
+    .slice_x           (slice_x),
+    .slice_y           (slice_y),
+    .slice_row_last    (slice_row_last),
+    .slice_frame_first (slice_frame_first),
+    .slice_frame_last  (slice_frame_last)
   );
 
   // FINE SCALE
@@ -265,9 +279,11 @@ module cre (
     .clk        (clk),
     .rst_n      (sync_rst_n),
     .scan_en    (scan_en),
-    .valid_in   (win_valid),
-    .window_in  (win_slice),
-    .meta_in    ({win_frame_first, win_row_last}),
+    .valid_in   (slice_valid),
+    .sums_in    (slice_sums),
+    .luma_in    (slice_luma),
+    .center_in  (slice_quad[63:32]),
+    .meta_in    ({slice_frame_first, slice_row_last}),
     .valid_out  (fine_scale_valid),
     .luma_out   (luma),
     .fine_out   (fine),
@@ -351,12 +367,12 @@ module cre (
     .clk               (clk),
     .rst_n             (sync_rst_n),
     .scan_en           (scan_en),
-    .valid             (win_valid),
-    .x                 (win_x),
-    .y                 (win_y),
-    .quad              ({win_slice[463:432], win_slice[335:304]}),
-    .row_last          (win_row_last),
-    .frame_last        (win_frame_last),
+    .valid             (slice_valid),
+    .x                 (slice_x),
+    .y                 (slice_y),
+    .quad              (slice_quad),
+    .row_last          (slice_row_last),
+    .frame_last        (slice_frame_last),
     .frame_width       (frame_width),
     .frame_height      (frame_height),
     .bayer_phase       (bayer_phase),
