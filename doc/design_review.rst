@@ -56,7 +56,9 @@ Findings
        cell's mean, and a grid point at 1856 gave weights in 1/192.
      - Half cells are shifted by their own quad count, and grid points stay on
        the 256-pixel pitch.
-     - ``stats`` (1920 x 384, two frames) and ``largest`` (1920 x 1280)
+     - ``stats`` (384 x 384, half cells at the right and bottom, two
+       frames), ``workload`` (1920 wide, 7.5 cells, read back by later
+       frames) and ``largest`` (1920 x 1280, and a 256 x 1280 pair)
    * - R5
      - medium
      - Beats were discarded until the first start of frame after reset, so a

@@ -123,16 +123,16 @@ configuration line during the flush          committed if valid; the flush conti
 two configuration lines before a frame      the later one wins
 start of frame during the flush             early start of frame: error event, the flush stops (no further flush words are read, beats already read still leave with the new frame's configuration, so the last output row can end without ``tlast`` and its content is not specified), the stopped frame's bank stays not valid, and the new frame starts normally: pending configuration applied, banks swapped
 start of frame during a frame               the same as during the flush; the interrupted frame's output stops as for a line error
-start of frame while BIST is requested      discarded with the rest of its line, error event
+start of frame while BIST is requested      discarded with the rest of its line, error event; an active frame ends as after a line error, and a running flush continues
 start of frame after a line error           a normal start of frame; the bank written by the failed frame is not valid
-line shorter or longer than ``W/2`` beats    line error at the ``tlast`` of a short line, or at beat ``W/2 - 1`` of a long line: error event, no further word of the frame is read (beats already read still leave, so the last output row can end without ``tlast``), no flush, the frame's bank stays not valid, and lines are discarded until the next start of frame
+line shorter or longer than ``W/2`` beats    line error at the ``tlast`` of a short line, or at beat ``W/2 - 1`` of a long line: error event, no further word of the frame is read (beats already read still leave, so the last output row can end without ``tlast``), no flush, the frame's bank stays not valid; the engine is then in blanking, so each further pixel line before the next start of frame is a line in blanking, discarded and flagged
 frame longer than ``H`` lines               the frame ends after ``H`` lines; each further line without ``tuser`` is a line in blanking: discarded and flagged unless it is a valid configuration line
 line in blanking without the key            discarded, error event
 reset in mid-line or mid-frame              see Reset
 beat in the first accepted cycle            accepted as the first beat of a line
 ``bist_start`` during a frame or flush       the request is held; the frame and its flush complete; BIST starts when the engine is idle
 ``bist_start`` while idle                    BIST starts within 4 cycles
-lines while BIST is requested or running    discarded, one error event per line; pixels are accepted again from the first start of frame after ``bist_done`` rises
+lines while BIST is requested or running    lines of the active frame are still taken; every line that starts in blanking is discarded with one error event, configuration lines included; pixels are accepted again from the first start of frame after ``bist_done`` rises
 ``bist_start`` while BIST runs              ignored
 change of frame size at a start of frame    both banks not valid; the frame uses the neutral statistics
 ==========================================  ===================================================================================

@@ -179,21 +179,6 @@ def pattern(kind, seed, height, width):
         pixels = ((y & 63) << 10) | (x & 1023)
         return np.broadcast_to(pixels, (height, width)).astype(np.uint16)
 
-    # hazy scene
-    if kind == 2:
-        z = pattern_hash(seed, y, x)
-        band = ((x >> 6) + 3 * (y >> 6) + (seed & 3)) & 3
-        scale = np.array([1, 8, 64, 255], dtype=np.int64)[band]
-        floor = (((x >> 6) * 5 + (y >> 6) * 3 + seed) & 7) << 12
-        texture = (z >> 8) & 0xFF
-        pixels = np.minimum(floor + (texture + 1) * scale, 65535)
-        pixels = np.where((z & 0xFF) == 0, 65535, pixels)
-        return pixels.astype(np.uint16)
-
-    # flat
-    if kind == 3:
-        return np.full((height, width), seed & 0xFFFF, dtype=np.uint16)
-
     raise ValueError(f"unknown pattern kind {kind}")
 
 

@@ -1,0 +1,298 @@
+Verification
+============
+
+The self-checking testbench ``cre_tb`` (tb/cre_tb.sv) drives one instance of
+``cre`` at its ports and compares every output row with the Python reference
+model (model/cre_model.py). It was written from the specification and the
+interface specification, without the RTL. Verilator builds it with
+``--binary --timing``, and ``signoff`` runs it once for each run below, from
+the project's root, with ``+test=NAME`` and ``+period_ns=8.33``. A run passes
+when its last line is ``BENCH PASS``.
+
+How the bench works
+-------------------
+
+Each run reads two files from tests/cases/: ``NAME.events``, a short script of
+what to drive, and ``NAME.expect``, the output frames that the model gives for
+that script. Both are written by tests/gen_cases.py and must not be edited by
+hand. After a change of the model or of a run, we regenerate them with
+``python3 tests/gen_cases.py`` (about 5 s) and commit them with the
+generator. The generator is deterministic.
+
+Pixels are not stored in the case files. The bench computes the test pattern
+of the model (``pattern``, a banded scene of kind 0 or a coordinate pattern
+of kind 1) for every beat, so the files stay small and the bench drives any
+frame size. Every 64 x 64 tile of the scene holds a few zero pixels, so its
+dark-channel minimum would be 0 and the transmission always 256. Scene frames
+therefore add to each tile its own offset of 0 to 20,000, drawn from the
+pattern's hash of the seed and the tile's position, and saturate at 65535.
+The transmission limits the gain only where ``gain_high`` is low, so the
+configuration lines of the runs use 4096 (2.0) unless a run sets another
+value.
+
+The script words are:
+
+================================  =============================================================
+word                              action
+================================  =============================================================
+``watchdog N``                    fail the run if it is still going N cycles later
+``reset N J``                     ``rst_n`` low for N cycles, asserted and released between
+                                  edges. The next beat is sampled at the third rising edge
+                                  after release. With J = 1, beats with ``tuser`` and the
+                                  configuration key are driven through the reset and the
+                                  two edges that must discard them
+``reset_at N L``                  the same reset, L cycles long, N cycles into the words that
+                                  follow, which go on driving through it
+``idle N``                        N cycles without ``tvalid``
+``noise 0|1``                     idle cycles carry random ``tdata``, ``tuser`` and ``tlast``
+``line N U words``                one line of N given beats, ``tuser`` on the first if U = 1
+``frame K S F W H L G0 G1 B N``   L lines of pattern K with seed S and tile offsets up to F,
+                                  W/2 beats each, with gaps of G0 to G1 idle cycles drawn
+                                  from the seed. Line B (if not -1) has N beats and ends the
+                                  frame
+``bist``, ``bist_at N``           a one-cycle ``bist_start``, now or N cycles later
+``wait_bist N``                   wait for ``bist_done`` after the last request, at most N cycles
+``errors LO HI``                  ``status_error`` pulses since the last check lie in LO..HI
+``end``                           wait until the output has been quiet for 300 cycles, then
+                                  check that every expected frame arrived
+================================  =============================================================
+
+The expected file lists the output frames in order. Each gives its width and
+height, the number of leading rows that must arrive whole and match, the
+largest number of rows allowed (a cut row included), and the FNV-1a signature
+of each checked row over its 12-bit pixels. Some frames also list single
+pixels. Where a reset, an error or an early start of frame cuts a frame, the
+specification leaves the content of the cut row undefined, so the bench
+checks only the whole rows before it, that no more rows leave than allowed,
+and the frames after it.
+
+Checks in every run
+-------------------
+
+* Every output row of a checked frame has the model's signature. A mismatch
+  prints the frame, the row and both signatures.
+* Output rows are W/2 back-to-back beats, with ``tlast`` on the last beat only
+  and ``tuser`` only on the first beat of row 0. No beat leaves outside a
+  frame, and no frame arrives that the model does not give.
+* Each beat of a live row (``y <= H-4``) leaves exactly 21 cycles (pixels
+  ``4c``, ``4c+1``) or 22 cycles (``4c+2``, ``4c+3``) after the read of its
+  centre word, which is the edge after beat ``2c`` of input row ``y+3`` is
+  registered. The bound is 24 cycles.
+* While ``rst_n`` is low, from the first edge after it falls, the pixel
+  outputs, ``status_error``, ``bist_done`` and ``bist_fail`` are 0. While
+  ``m_axis_tvalid`` is low, ``m_axis_tdata`` holds.
+* ``status_error`` pulses are counted and compared at each ``errors`` word and
+  at the end, so an unexpected pulse fails the run.
+* ``bist_done`` clears after each request, rises only after one and never
+  falls without one. It rises no earlier than 5,120 cycles after the request,
+  the ten March C- accesses to each of 512 words. ``bist_fail`` stays 0.
+
+Runs
+----
+
+Together the runs take about 4.7 million cycles.
+
+==============  ==========  =======  ==========================================================
+run             cycles      time     covers
+==============  ==========  =======  ==========================================================
+``workload``    777,107     3.5 s    throughput and latency figures, power activity, R1, R4
+``largest``     1,591,709   5.9 s    largest frame, reset configuration, R4
+``small``       317,805     1.5 s    smallest frames, configuration changes
+``gaps``        291,259     1.3 s    R1
+``edges``       139,633     0.8 s    R2
+``stats``       274,991     1.1 s    R3, R4
+``config``      175,517     0.8 s    R5
+``bist``        187,261     0.9 s    R6
+``early_sof``   205,343     0.9 s    R7, S2
+``reset``       258,937     1.1 s    reset in mid-traffic, S4
+``errors``      303,345     1.4 s    S1, S3, S4
+``mixed``       168,668     0.6 s    random configurations and gaps
+==============  ==========  =======  ==========================================================
+
+The times are wall-clock times of the RTL runs, one core each, on the shared
+build machine: about 20 s together, 16 s when it is quiet and 25 s under load.
+The limit for all runs together is 40 s, because the gate-level runs and the
+mutants repeat them many times. The largest run alone takes a quarter of it.
+
+workload
+~~~~~~~~
+
+Three 1920 x 256 frames of the scene pattern at full rate. The first two have
+the minimum blanking of the interface specification: 8 idle cycles between
+lines and ``3*W/2 + 256`` = 3,136 cycles between frames. The third has
+horizontal gaps of 8 to 200 cycles, so the latency figure includes the last
+beat of lines followed by a long gap (R1). The first frame runs on neutral
+statistics and the next two on those of the frame before, so the 7.5-cell
+width is checked with valid statistics (R4). The run prints
+``FIGURE pixels_per_kcycle`` (output pixels of whole frames per 1000 input
+beats of those frames, 2000 at full rate) and ``FIGURE center_latency`` (the
+worst latency of any live beat, from the read of its centre word). Other runs
+print the throughput only when every frame they send is expected whole. This
+is the run whose activity gives the power figure.
+
+largest
+~~~~~~~
+
+One 1920 x 1280 frame at the reset configuration, without a configuration
+line, so the reset values of all ten registers are used. It fills every line
+SRAM word and writes the largest statistics layout (300 tile words and 20 cell
+words). A second 1920 x 1280 frame, which would read those statistics back,
+does not fit the time budget. Instead two 256 x 1280 frames follow, the second
+on the statistics of the first, so all 20 tile rows and 5 cell rows are
+written and read. The workload run reads back the full width.
+
+small
+~~~~~
+
+Frames of 256 x 256, the smallest size, with a configuration line before most
+of them. The first two frames check the statistics at this size. Then three
+frames each change the Bayer phase, the three weights (0, 128 and 255),
+``target_level`` (0 and 32767), ``gain_high`` and ``gain_low`` (0, 2048 and
+32767) and ``haze_weight`` (0 and 255), all at the same size, so each runs on
+the statistics of the frame before and the phase change does not invalidate
+them. The first two of these frames have no tile offsets, so with all three
+weights at 255 the weighted sum passes both limits of ``sat16``. Three more frames change the size (384 x 256, 256 x 384, 256 x 256),
+so each runs on neutral statistics.
+
+gaps
+~~~~
+
+Covers R1. One 1920 x 256 frame whose horizontal gaps are drawn from 8 to 320
+cycles. The latency check holds for every beat, including the last beat of
+each line, which must drain without the next line. The flushed rows are
+checked as usual.
+
+edges
+~~~~~
+
+Covers R2. Frames of the coordinate pattern (each pixel encodes its row modulo
+64 and its column modulo 1024), one of 512 x 256 and two of 256 x 256 with
+Bayer phase 1. The first frame follows reset, so the line SRAMs hold nothing
+written, and the second follows a wider frame, so they hold stale lines. The
+last frame runs on valid statistics. Every row is checked by its
+signature, and in addition each pixel of rows 0-2 and H-3..H-1 and of columns
+0-2 and W-3..W-1 is compared directly, so a mirrored or stale window row is
+reported with its row and column.
+
+stats
+~~~~~
+
+Covers R3 and R4. Four frames of 384 x 384 with Bayer phase 3, which leaves a
+half cell (128 pixels) at the right and at the bottom, and a 128 x 128 corner
+cell. The first frame after reset must use neutral statistics, and the second
+uses those of the first. The third stops after 200 lines and is ended 2,000
+cycles later by the next start of frame: one error pulse, rows 0 to 196
+checked, and nothing of row 197. The fourth frame must then use neutral
+statistics, because the cut frame's bank is not valid.
+
+config
+~~~~~~
+
+Covers R5. The reset is driven with junk beats (``tuser`` and the key)
+through the reset and the two edges after release, and a configuration line
+for 384 x 256 starts exactly at the third rising edge. The following frame is
+checked at that size. Nine configuration lines that must not commit follow,
+each with one error pulse: a wrong key, 13 and 11 beats, a wrong check word, a
+non-zero upper half, a width that is not a multiple of 128, a weight of 256,
+a target of 32768 and a Bayer phase of 4. The next frame must still use the
+first configuration and the statistics of the frame before. A configuration
+line sent 8 cycles after the last line of that frame, during the flush, must
+commit without disturbing the flushed rows, and two configuration lines
+before the last frame check that the later one wins.
+
+bist
+~~~~
+
+Covers R6. ``bist_start`` is requested 40 cycles after the last line of a
+256 x 256 frame, during its flush, which must complete with every row
+correct. Once the flush has surely ended, four lines of a frame (the first
+with ``tuser``) and one other line arrive while BIST runs, and each gives one
+error pulse. After ``bist_done``, a frame must use neutral statistics, and the
+next uses those of the first. A second request arrives in the middle of line
+128 of a frame: the frame and its flush complete and are checked, BIST runs
+after them, and a request while it runs is ignored. The frame after it is
+again neutral.
+
+early_sof
+~~~~~~~~~
+
+Covers R7 and S2. A 512 x 256 frame is followed, 400 cycles after its last
+beat, by the next start of frame. By then flush row H-3 has left and row H-2
+is being read, so rows 0 to H-3 are checked whole and at most a cut row H-2
+may follow. A configuration line with new weights arrives during the flush.
+The run expects one error pulse, the new frame on the new weights with
+neutral statistics (the stopped frame's bank is not valid), and a third frame
+on the statistics of the second.
+
+reset
+~~~~~
+
+Checks that a reset alone returns the engine to blanking with the reset
+configuration in every state. After a checked 256 x 256 frame, the reset
+falls in beat 40 of line 100 of the next frame while output row 97 leaves,
+and the driver keeps sending the frame. Rows 0 to 96 are checked, the rest of
+line 100 and the 155 later lines each give one error pulse, and nothing else
+of the frame leaves. Then a configuration line is sent, and a 128-beat pixel
+line whose first 12 beats are a whole configuration for 512 x 256 without
+``tlast`` (S4): it must give one pulse and commit nothing, which the next
+frame's size and content show. The next reset falls 100 cycles into a flush,
+with junk beats through it and a configuration line in the first accepted
+cycle. The third falls while BIST runs, which must not raise ``bist_done``
+afterwards. Five resets fall 0 to 4 cycles after the last beat of a
+configuration line for 256 x 256. The configuration must not survive them, so
+a start of frame with a 256-pixel line is then a short line of a 1920-pixel
+frame and gives one pulse. Ten resets of a single cycle fall 0 to 9 cycles
+after the last beat of line 5 of a frame, while output row 2 drains: rows 0
+and 1 are checked and nothing may leave after the reset. The last falls in beat 5 of a
+configuration line, whose tail must then count as one line without the key.
+Each reset is followed by a frame checked on neutral statistics.
+
+errors
+~~~~~~
+
+Covers S1, S3 and S4, with random values on the idle inputs throughout. A
+line of 50 beats (line 60) and a line of 140 beats (line 80) each end their
+frame with one pulse. The rows before them are checked, and the next frame
+must use neutral statistics and a line store that the short line did not
+spoil. Three lines in blanking (of 5, 200 and 1 beats) give one pulse each. A
+frame with two extra lines after row H-1 gives two pulses, its flushed rows
+must be unaffected, and the next frame uses its statistics. A frame that loses
+its last five lines is ended by a configuration line for 384 x 256, which
+gives one pulse and must commit, so the following frame is checked at the new
+size. Last, a pixel line in blanking that starts with a whole configuration
+gives one pulse and commits nothing.
+
+mixed
+~~~~~
+
+Three frames with configurations drawn from a seeded generator (widths of 256
+and 384, all other registers random), with horizontal gaps of 8 to 40 cycles.
+The last keeps the size of the one before, so it runs on valid statistics.
+
+Running by hand
+---------------
+
+``signoff`` builds the bench from design.json. To run it by hand from the
+project's root:
+
+::
+
+    KIT=$PDK_ROOT/ihp-sg13g2/libs.ref
+    verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j 2 --top-module cre_tb \
+        -Mdir build/tb/obj -o cre_tb tb/cre_tb.sv rtl/*.sv \
+        $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+        $KIT/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $KIT/sg13g2_stdcell/verilog/sg13g2_udp.v $KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+    build/tb/obj/cre_tb +test=workload +period_ns=8.33
+
+Not covered here
+----------------
+
+* Scan shift and the unknown-state check after reset have their own scripts,
+  and the gate-level runs of ``signoff`` repeat these runs on the netlists.
+* ``bist_fail`` is only seen at 0, because the bench cannot inject a fault
+  into an SRAM without reaching inside the design.
+* The time from a request to the start of BIST (at most 4 cycles when idle)
+  is not visible at the ports, so only ``bist_done`` is checked.
+* Statistics of a full 1920 x 1280 frame are written in the largest run but
+  not read back by a second frame of that size.

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each run of the flow that decided something. WNS and TNS are the
+``func`` mode at the slow corner, hold is the fast corner, all in ns, from
+OpenROAD's estimate at the stage reached with ideal clocks unless the stage is
+after the clock tree. Area is standard-cell area after the stage. A record of
+each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - `r1_first_placement.rst`_
+     - df32443
+     - detailed placement
+     - -1.620
+     - -69.08
+     - -0.034
+     - not run
+     - not run
+     - 71,756
+     - 974,498
+   * - `r2_column_sums.rst`_
+     - b5ab520
+     - detailed placement
+     - +0.078
+     - 0.00
+     - -0.046
+     - not run
+     - not run
+     - 57,821
+     - 831,988
+
+.. _r1_first_placement.rst: r1_first_placement.rst
+.. _r2_column_sums.rst: r2_column_sums.rst
+
+Synthesized cells by unit are in `cells.rst`_.
+
+.. _cells.rst: cells.rst
