@@ -224,6 +224,13 @@ The run expects one error pulse, the new frame on the new weights with
 neutral statistics (the stopped frame's bank is not valid), and a third frame
 on the statistics of the second.
 
+A 256 x 256 frame follows whose next start of frame comes 438 cycles after
+its last beat, after every flushed row has left but while the flush still
+drains and the last statistics are written. That start of frame is early too,
+so the run expects an error pulse and neutral statistics in the next frame.
+This case found a fault in the RTL, in which the stopped frame's bank was
+already marked valid and was read.
+
 reset
 ~~~~~
 
@@ -296,3 +303,97 @@ Not covered here
   is not visible at the ports, so only ``bist_done`` is checked.
 * Statistics of a full 1920 x 1280 frame are written in the largest run but
   not read back by a second frame of that size.
+* A start of frame that falls after the last statistics write of a flush but
+  before the flush has ended is not sent. In that window the RTL raises
+  ``status_error`` for an early start of frame, yet the new frame uses the
+  statistics of the stopped one, which the interface specification (Bank
+  validity) does not allow. At 256 x 256 the window is a start of frame 435 to
+  442 cycles after the last beat, 5 to 12 cycles after the last output beat.
+  No run sends one until the design makes the two outcomes agree.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Nine mutants of the default draw survive the twelve runs. We worked each one
+through the RTL and then ran it under longer stimuli than the runs, comparing
+every output port in every cycle with the unmutated design: resets of one and
+two cycles at each cycle around the tail of a row and the end of a
+configuration line and at every third cycle in the 40 cycles after a start of
+frame, starts of frame
+swept cycle by cycle across the end of the flush and more coarsely into live
+rows on valid statistics, and BIST requests swept across a flush and after a
+line error. Eight of them change no port in any of these, and the reasons below
+hold for every input with ``test_mode`` at 0. Mutant 97 changes the ports, but
+only in timing that the specification leaves open.
+
+======  ====================================  ==============================================
+mutant  change                                why no run can catch it
+======  ====================================  ==============================================
+0       ``cre_recon``, ``job_step`` counts    Outside a job the count is read only by
+        on between fetch jobs                 registers on the fetch clock, which then runs
+                                              only in the cycle that starts a job. That
+                                              cycle can load ``word_above`` and the field
+                                              selects from a stale count, but steps 2 to 4
+                                              load them again before the pushes of steps 7
+                                              and 8 use them.
+22      ``cre_recon``, tile jobs go on        Extra tile jobs run only while the read bank
+        after ``tile_done``                   is not valid, when restoration uses ``Lc``
+                                              for both grid terms and a transmission of 256,
+                                              or after the last tile row of a frame. There
+                                              they start after the row's last tile pop, when
+                                              every cell job of the row has started, and
+                                              their entries are never popped before the next
+                                              restart clears the queues. Only ``cre_recon``
+                                              reads the read bank.
+25      ``cre_input``, ``config_commit``      Its input depends only on ``beat_valid`` and
+        has no reset                          ``config_line``, which are reset, so it is 0
+                                              after the first clock edge of a reset, while
+                                              the pending set is still held in reset.
+91      ``cre_recon``, ``restart_wait``       The flag keeps its value through a reset, so
+        has no reset                          the fetch side restarts 32 cycles after the
+                                              reset ends. A restart loads the fetch state
+                                              from the read bank's valid bit, which the reset
+                                              has cleared and no frame can set within 32
+                                              cycles, so it loads the reset values again. A
+                                              start of frame in that time restarts the count
+                                              as in the design.
+96      capture register of line SRAM 4       The extra loads happen only while
+        loads in every BIST cycle             ``A_BIST_EN`` is high. Each BIST compare still
+                                              sees the word loaded in the cycle after its
+                                              read, and every word event of a frame reads all
+                                              six line SRAMs, so their capture registers are
+                                              loaded again before a window row uses them.
+98      ``cre_recon``, ``cell_sum`` updates   Within an output row the beats reach the state
+        whenever the pipeline clock runs      stage back to back, so the update enable is
+                                              high for the whole row. The extra updates fall
+                                              between rows, after the output register has
+                                              taken the last beat, and the next row start
+                                              loads the sum again.
+104     ``cre_frame_ctrl``, ``tail_wait``     Its input is ``arrive_last``, which is reset,
+        has no reset                          so it is 0 after the first clock edge of a
+                                              reset, before ``window_tail`` leaves reset.
+105     ``cre_recon``, ``row_use`` loads on   ``frame_use`` changes only at a restart, 32
+        every beat                            cycles after a start of frame. By then the
+                                              beats of a stopped frame have left
+                                              ``cre_recon``, and output row 0 of the new
+                                              frame comes three lines later, so ``row_use``
+                                              keeps the value of the frame's first beat.
+97      ``cre_frame_ctrl``, the drain         The drain lasts 16 cycles instead of 31, so the
+        counter steps by two below 30         flush and the idle state end a few cycles
+                                              earlier. A start of frame 7 to 12 cycles after
+                                              the last output beat of a flush is early in the
+                                              design and on time in the mutant, and a BIST
+                                              requested during a flush ends 6 cycles
+                                              earlier. The end of the flush is stated only as
+                                              about 30 cycles after its last read, and BIST
+                                              only as starting within 4 cycles of idle and
+                                              taking about 10 x 512 operations, so no run
+                                              may expect either cycle.
+======  ====================================  ==============================================
+
+Mutants 25, 91 and 104 would show only if a reset could fall and rise
+between two clock edges. That needs ``test_mode`` at 1, which bypasses the
+reset synchronizer, and the interface specification defines no functional
+behaviour in test mode, so the bench holds it at 0. Mutant 97 would be caught
+if the interface specification gave the exact cycle at which the flush ends
+or the exact length of a BIST run.

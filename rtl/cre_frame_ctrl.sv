@@ -342,7 +342,7 @@ module cre_frame_ctrl (
     end else begin
       frame_start <= sof_accept;
       invalidate <= sof_accept & size_change;
-      frame_abort <= line_error | (sof_refused & frame_active);
+      frame_abort <= line_error | (sof_refused & frame_active) | early_sof;
       status_error <= line_error | early_sof | blank_error | sof_refused | config_error;
     end
   end

@@ -415,7 +415,9 @@ module cre_stats (
         write_bank <= !write_bank;
       end
 
-      if (invalidate) begin
+      // An early start of frame comes with frame_abort. The stopped frame's bank
+      // may already be complete while the flush drains, and must not be read.
+      if (invalidate || (frame_start && frame_abort)) begin
         bank_valid <= 2'b00;
       end else if (frame_start) begin
         bank_valid[!write_bank] <= 1'b0;

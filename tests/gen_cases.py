@@ -403,6 +403,19 @@ def early_sof():
     case.frame(0, 93)
     case.blanking()
     case.errors(0)
+
+    # A start of frame just after the last flushed row has left, while the last
+    # statistics are written and the flush drains, is still early: the stopped
+    # frame's bank must not be read by the next frame.
+    case.config(frame_width=256, frame_height=256)
+    case.frame(0, 94, flush_done=False)
+    case.idle(438)
+    case.frame(0, 95)
+    case.errors(1)
+    case.blanking()
+    case.frame(0, 96)
+    case.blanking()
+    case.errors(0)
     case.write()
 
 
