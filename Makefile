@@ -9,6 +9,7 @@ export TMPDIR := /tmp
 all: place
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # MODEL AND CASES
 model-test:
@@ -31,7 +32,7 @@ check-floorplan: place_global
 	CHECK_DATABASE=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench place_global early check-floorplan
+ci: model-test bench place_global early check-floorplan scan-shift x-check
 
 test: ci
 

@@ -2,10 +2,13 @@ include = "signoff/cre.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/cre"
+
 [files]
-synth = "build/cre/1_synth.v"
-odb = "build/cre/6_final.odb"
-gds = "build/cre/6_final.gds"
+synth = "$results/1_synth.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # MODES
 [[mode]]
@@ -47,3 +50,16 @@ build = "CHECK_DATABASE=build/cre/3_place_global.odb FLOORPLAN_FAULT=turn_macro 
 command = "CHECK_DATABASE=build/cre/3_place_global.odb openroad -exit -no_init scripts/check_floorplan.tcl"
 says = "is R0, not R90"
 needs = ["build/cre/3_place_global.odb", "build/cre/2_floorplan.odb"]
+
+[[fault]]
+name = "lost_output_reset"
+patch = "tests/faults/lost_output_reset.patch"
+command = "python3 scripts/x_after_reset.py"
+says = "X CHECK FAIL m_axis_tvalid"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "SCAN_SHIFT_FAULT=cut python3 scripts/scan_shift.py"
+command = "python3 scripts/scan_shift.py"
+says = "SCAN SHIFT FAIL chain 3"
+needs = ["build/checks/cre_place.v"]
