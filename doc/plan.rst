@@ -479,7 +479,7 @@ unit                    function
 ``cre_frame_ctrl``      frame state, row and word counters, flush, tail events, rotation selects
 ``cre_line_store``      six SRAM wrappers and their read and write schedule
 ``cre_rotate``          seven window rows from seven sources
-``cre_window``          two-word history per row, left and right mirroring, beat slices
+``cre_window``          column sums per word, their history, left and right mirroring, beat slices
 ``cre_fine_scale``      centre luma and 7x7 binomial, two lanes
 ``cre_log2``            log2 by table (four lanes in the datapath, one in the statistics)
 ``cre_stats``           quad statistics, tile and cell accumulation, both statistics banks
