@@ -37,8 +37,22 @@ ci: model-test bench place_global early check-floorplan scan-shift x-check
 test: ci
 
 # RELEASE
-signoff:
-	signoff run signoff/cre.toml -j $(SIGNOFF_CORES)
+# The own checks run on the final views first. Each one's verdict is kept, so
+# that one failure does not hide the others or the sign-off run.
+FINAL_CHECKS := \
+	"$(MAKE) scan-shift SCAN_NETLIST=build/cre/6_final.v" \
+	"$(MAKE) x-check" \
+	"$(MAKE) clock-report" \
+	"CHECK_DATABASE=build/cre/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl" \
+	"signoff run signoff/cre.toml -j $(SIGNOFF_CORES)"
+
+signoff: final gds
+	@failed=0; \
+	for command in $(FINAL_CHECKS); do \
+		echo "== $$command"; \
+		bash -c "$$command" || { echo "FAILED: $$command"; failed=1; }; \
+	done; \
+	exit $$failed
 
 clean:
 	rm -rf build/cre build/signoff

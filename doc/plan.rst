@@ -497,20 +497,30 @@ Floorplan and clocking
 ----------------------
 
 The outline is a rectangle 1.6 times as wide as it is high, sized so that the
-synthesized standard cells and the macros fill 46% of the core.
-``initialize_floorplan -aspect_ratio`` takes height over width, so the flow
-passes 0.625. The macros alone are 1.20 mm2. With about 0.7 mm2 of cells after
-scan, the core is ``(1.20 + 0.70) / 0.46 = 4.1 mm2``, near 2,570 x 1,600 um.
+synthesized standard cells and the macros fill 46% of the core. The die, not
+only the core, keeps the 1.6 ratio, so the flow solves for the die height
+``h`` from ``(1.6 h - 2m) (h - 2m) = A / 0.46`` with the core margin
+``m = 10.08 um`` and rounds to the site grid, instead of passing
+``initialize_floorplan -aspect_ratio 0.625``, which holds the core to the ratio
+and left the die 1% off. With ``A = 0.658 + 1.201 = 1.859 mm2`` of cells and
+macros from the synthesis of commit b5ab520, the core is 4.04 mm2 and the die
+2,568.96 x 1,605.66 um. Scan replacement, repair and the clock tree then add
+about 0.2 mm2 of cells.
 
 The eight macros stand along the north edge, turned on their side
 (191.34 um wide, 784.48 um high), in four facing pairs with their pin edges
-toward a channel of about 120 um. The west macro of a pair is R90, so its pins
-face east, and the east macro is its mirror image, so its pins face west and
-bit ``j`` sits at the same height on both walls. The field is about
-``4 x (2 x 191.34 + 120) + 3 x 40 = 2,130 um`` wide with 40 um between pairs,
-and 785 um high, which leaves a logic band of about 800 um under it. From west
-to east the pairs are line SRAMs 0-1, 2-3 and 4-5, then the two statistics
-banks.
+toward a channel of 180 um. The west macro of a pair is R90, so its pins face
+east, and the east macro is its mirror image, so its pins face west and bit
+``j`` sits at the same height on both walls. The field is
+``4 x (2 x 191.34 + 180) + 3 x 20 = 2,311 um`` wide, with two 10 um halos
+between pairs, and 785 um high, which leaves a logic band of about 790 um
+under it. From west to east the pairs are line SRAMs 0-1, 2-3 and 4-5, then
+the two statistics banks.
+
+The channel was planned at 120 um. Global routing of the placed block put
+most of its overflow in the channels, where each pair's roughly 700 pins
+escape and the rotation network's read words cross, and a 180 um channel cut
+the overflow from 2,281 to 861 (runs/r3_channel_width.rst).
 
 Each channel holds its pair's capture registers and BIST comparators, within
 30 um of the pins. The logic band holds the datapath from west to east: input

@@ -27,7 +27,7 @@ set core_utilization 0.46
 set aspect_ratio 0.625
 set site CoreSite
 set core_margin 10.08
-set macro_channel 120
+set macro_channel 180
 set macro_halo 10
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
@@ -38,6 +38,9 @@ set route_layers Metal2-Metal5
 
 # PLACEMENT
 set place_density 0.60
+# Legalization may move a cell up to 800 um north or south, because the blocked
+# strips beside the macro field are taller than the default search of 100 rows.
+set max_displacement {400 800}
 set setup_margin 0.0
 
 # SCAN

@@ -48,3 +48,53 @@ $(FLOW_REPORTS)/3_place_global_shift.txt: flow/check_mode.tcl $(FLOW_RESULTS)/3_
 
 $(FLOW_RESULTS)/3_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/3_place_global.odb $(FLOW_REPORTS)/3_place_global_shift.txt
 	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
+
+.PHONY: cts route_global route final gds clock-report layout-picture
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+route_global: $(FLOW_RESULTS)/5_route_global.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/6_final_shift.txt
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# CLOCK TREE
+$(FLOW_RESULTS)/4_1_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/3_place.odb
+	$(call run_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: flow/cts_shift.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/4_1_cts.odb
+	$(call run_stage,4_2_cts_shift,$(OPENROAD) flow/cts_shift.tcl)
+
+# ROUTING
+# Detailed routing takes most of the run, so it gets the most threads.
+ROUTE_THREADS ?= 8
+
+$(FLOW_RESULTS)/5_route_global.odb: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/4_cts.odb
+	$(call run_stage,5_1_route_global,$(OPENROAD) flow/route_global.tcl)
+
+$(FLOW_RESULTS)/5_route.odb: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/5_route_global.odb
+	$(call run_stage,5_2_route,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_detail.tcl)
+
+# FINAL VIEWS
+$(FLOW_RESULTS)/6_final.odb: flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/5_route.odb
+	$(call run_stage,6_final,MODE=func $(OPENROAD) flow/final.tcl)
+
+$(FLOW_REPORTS)/6_final_shift.txt: flow/final.tcl $(FLOW_RESULTS)/6_final.odb
+	$(call run_stage,6_final_shift,MODE=shift $(OPENROAD) flow/final.tcl)
+
+$(FLOW_RESULTS)/6_final.gds: flow/gds.py $(FLOW_RESULTS)/6_final.odb
+	$(call run_stage,6_gds,klayout -zz -rd design=cre -rd in_def=$(FLOW_RESULTS)/6_final.def -rd out_gds=$@ -r flow/gds.py)
+
+# CLOCK ARRIVALS
+CLOCK_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+
+clock-report:
+	@for mode in func shift; do \
+		CLOCK_DATABASE=$(CLOCK_DATABASE) CLOCK_MODE=$$mode CLOCK_REPORT=$(FLOW_REPORTS)/clock_$$mode.txt \
+			$(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
+# LAYOUT PICTURE
+layout-picture: runs/cre_layout.png
+
+runs/cre_layout.png: scripts/layout_picture.py $(FLOW_RESULTS)/6_final.gds
+	klayout -zz -rd in_gds=$(FLOW_RESULTS)/6_final.gds -rd out_png=$@ -rd width=800 -r scripts/layout_picture.py

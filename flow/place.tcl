@@ -17,7 +17,7 @@ buffer_ports -inputs -outputs
 repair_design
 
 # TIMING REPAIR
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
@@ -39,13 +39,13 @@ set chained [lsort -unique $chained]
 utl::info FLW 50 "[llength $chained] rebuffer cells in chains"
 if {[llength $chained] > 0} {
     remove_buffers {*}$chained
-    detailed_placement
+    detailed_placement -max_displacement $max_displacement
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 }
 
 # DETAILED PLACEMENT
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 

@@ -45,6 +45,18 @@ foreach inst $macros {
     }
 }
 
+# FIELD SIDES
+# The strips of core beside the macro field, north of the logic band, are
+# blocked. Cells placed there drove the pins of the outer SRAMs across a macro,
+# over which only Metal5 is free.
+set units [$block getDbUnitsPerMicron]
+set halo [expr {round($macro_halo * $units)}]
+set field_left [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+set field_right [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+set field_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+odb::dbBlockage_create $block [$core xMin] [expr {$field_bottom - $halo}] [expr {$field_left - $halo}] [$core yMax]
+odb::dbBlockage_create $block [expr {$field_right + $halo}] [expr {$field_bottom - $halo}] [$core xMax] [$core yMax]
+
 # GLOBAL PLACEMENT
 set_routing_layers -signal $route_layers
 set_dont_use $dont_use_cells

@@ -1,0 +1,37 @@
+source flow/common.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+# The shift mode times the scan paths and the scan enable tree, which the
+# functional mode holds still, so their hold is repaired in a session of its
+# own on the built tree.
+set ::clock_tree_built 1
+load_design $results/4_1_cts.odb constraints/cre_shift.sdc
+set_routing_layers -signal $route_layers
+set_dont_use $dont_use_cells
+
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en at 0, so the placement's repair
+# left it as one net to every scan flop and test enable. It is buffered here.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $max_displacement
+
+# HOLD REPAIR
+estimate_parasitics -placement
+set hold_margin 0.04
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set channel [open $reports/4_cts_shift.txt w]
+puts $channel [format "setup_wns_slow_ns %.3f" [sta::worst_slack -corner slow -max]]
+puts $channel [format "hold_wns_fast_ns %.3f" [sta::worst_slack -corner fast -min]]
+puts $channel [format "hold_wns_slow_ns %.3f" [sta::worst_slack -corner slow -min]]
+puts $channel [format "hold_tns_fast_ns %.3f" [sta::total_negative_slack -corner fast -min]]
+close $channel
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/4_cts_shift_hold.txt
+
+write_db $results/4_cts.odb

@@ -1,0 +1,52 @@
+source flow/common.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+set ::clock_tree_built 1
+load_design $results/4_cts.odb constraints/cre_func.sdc
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+
+# LAYERS
+# Metal2 carries the cells' pin access and Metal3 the pin escapes, so they
+# keep the most spare capacity. Over the SRAMs only Metal5 is free, and the
+# via stacks of their supply grid already take much of it, so Metal5 is not
+# derated further. TopMetal1 and TopMetal2 carry no signal.
+set_routing_layers -signal $route_layers -clock $route_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.0
+
+# GLOBAL ROUTE
+# Overflow is counted and reported, not fatal: the detailed router clears
+# small overflow, and its own violation count is the figure that is judged.
+global_route -congestion_iterations 30 -verbose -allow_congestion \
+    -congestion_report_file $reports/5_route_global_congestion.rpt
+set congestion [open $reports/5_route_global_congestion.rpt]
+set overflow_edges [llength [regexp -all -inline {violation type} [read $congestion]]]
+close $congestion
+utl::info FLW 60 "global route: $overflow_edges congested edges"
+
+# ANTENNAS
+# Diodes are inserted after detailed routing. Inserted here, their incremental
+# global route ran for over eight minutes without an end on this block.
+check_antennas -report_file $reports/5_route_global_antennas.txt
+
+# REPORTS
+# Timing is repaired after the tree and only reported here. A hold repair with
+# incremental global routing made no move in 15 minutes on this block.
+estimate_parasitics -global_routing
+set channel [open $reports/5_route_global.txt w]
+puts $channel [format "setup_wns_slow_ns %.3f" [sta::worst_slack -corner slow -max]]
+puts $channel [format "setup_tns_slow_ns %.3f" [sta::total_negative_slack -corner slow -max]]
+puts $channel [format "hold_wns_fast_ns %.3f" [sta::worst_slack -corner fast -min]]
+puts $channel [format "hold_wns_slow_ns %.3f" [sta::worst_slack -corner slow -min]]
+puts $channel [format "hold_tns_fast_ns %.3f" [sta::total_negative_slack -corner fast -min]]
+puts $channel "congested_edges $overflow_edges"
+close $channel
+report_checks -path_delay max -corner slow -group_path_count 5 > $reports/5_route_global_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/5_route_global_hold.txt
+report_design_area
+
+write_db $results/5_route_global.odb
