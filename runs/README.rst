@@ -41,7 +41,30 @@ each run is in the file named in the first column.
      - 57,821
      - 831,988
 
+   * - `r3_channel_width.rst`_
+     - b5ab520
+     - global route of four placed variants
+     - +0.064
+     - 0.00
+     - -0.081
+     - 861 (180 um)
+     - not run
+     - 58,070
+     - 834,348
+   * - `r4_first_route.rst`_
+     - a26d7b2
+     - GDS, sign-off by groups
+     - -2.950
+     - -72.88
+     - -0.032
+     - 425
+     - 0
+     - 61,225
+     - 894,193
+
 .. _r1_first_placement.rst: r1_first_placement.rst
+.. _r3_channel_width.rst: r3_channel_width.rst
+.. _r4_first_route.rst: r4_first_route.rst
 .. _r2_column_sums.rst: r2_column_sums.rst
 
 Synthesized cells by unit are in `cells.rst`_.
