@@ -322,9 +322,11 @@ configuration line and at every third cycle in the 40 cycles after a start of
 frame, starts of frame
 swept cycle by cycle across the end of the flush and more coarsely into live
 rows on valid statistics, and BIST requests swept across a flush and after a
-line error. Eight of them change no port in any of these, and the reasons below
-hold for every input with ``test_mode`` at 0. Mutant 97 changes the ports, but
-only in timing that the specification leaves open.
+line error. They change no port in any of these, and the reasons below hold
+for every input with ``test_mode`` at 0. Mutant 97 of that draw, which
+shortened the flush drain, is now caught by the early_sof run's start of
+frame during the drain. Mutant 33 survived in a later draw. Its reason below
+comes from reading the RTL only; it was not put through the scratch run.
 
 ======  ====================================  ==============================================
 mutant  change                                why no run can catch it
@@ -378,22 +380,12 @@ mutant  change                                why no run can catch it
                                               ``cre_recon``, and output row 0 of the new
                                               frame comes three lines later, so ``row_use``
                                               keeps the value of the frame's first beat.
-97      ``cre_frame_ctrl``, the drain         The drain lasts 16 cycles instead of 31, so the
-        counter steps by two below 30         flush and the idle state end a few cycles
-                                              earlier. A start of frame 7 to 12 cycles after
-                                              the last output beat of a flush is early in the
-                                              design and on time in the mutant, and a BIST
-                                              requested during a flush ends 6 cycles
-                                              earlier. The end of the flush is stated only as
-                                              about 30 cycles after its last read, and BIST
-                                              only as starting within 4 cycles of idle and
-                                              taking about 10 x 512 operations, so no run
-                                              may expect either cycle.
+33      ``cre_recon``, ``input_valid``        It is on the free clock and its input is the
+        has no reset                          window's valid bit, which is reset, so the
+                                              first clock edge of a reset clears it.
 ======  ====================================  ==============================================
 
-Mutants 25, 91 and 104 would show only if a reset could fall and rise
+Mutants 25, 33, 91 and 104 would show only if a reset could fall and rise
 between two clock edges. That needs ``test_mode`` at 1, which bypasses the
 reset synchronizer, and the interface specification defines no functional
-behaviour in test mode, so the bench holds it at 0. Mutant 97 would be caught
-if the interface specification gave the exact cycle at which the flush ends
-or the exact length of a BIST run.
+behaviour in test mode, so the bench holds it at 0.
