@@ -30,7 +30,8 @@ Sign-off
 
 These checks passed: placement, macros, grid, routing, antenna, parasitics,
 corners, clocks, constrained, sdc, exceptions, size, structure, equiv,
-crossings, power and ir. The sign-off's own lines for the failures::
+crossings, power, ir, lvs (10 of 10 items, SRAMs as the kit's black boxes,
+1,053 s) and gatesim (24 of 24 items, 522 s). The sign-off's own lines for the failures::
 
     FAIL  slack        36 of 39 items passed
       fail setup/func/slow_1p08V_125C: -2.9504 ns (at least 0),
@@ -88,6 +89,7 @@ Diagnosis
 * The static IR drop is fed over all 405 TopMetal1 pin shapes, so it shows
   the block's own share only. The chip's drop comes on top.
 
-Not run in this pass: ``drc`` and ``lvs`` (started, see the README for their
-state), ``gatesim``, ``coverage`` and ``mutants`` on this commit (both pass in
-CI), ``faults`` and ``record``. No ECO was made.
+Not finished in this pass: ``drc`` (started on the routed GDS with the main
+and extra rules; see the README for its state). Not run on this commit:
+``coverage`` and ``mutants`` (both pass in CI), ``faults`` and ``record``.
+No ECO was made.

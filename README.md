@@ -48,7 +48,9 @@ Closed:
 - Flow from RTL to GDS by make, one database per stage.
 - Sign-off checks that pass on the routed block: placement, macros, grid,
   routing (0 violations), antenna, parasitics, corners, clocks, constrained,
-  sdc, exceptions, size, structure, equiv, crossings, power and ir.
+  sdc, exceptions, size, structure, equiv, crossings, power, ir, lvs, and
+  gatesim (all twelve runs on the synthesized and the final netlist, from
+  random and all-one starts).
 - Own checks: floorplan and scan targets, scan shift through every chain,
   no unknown control output after reset, clock arrivals at the port
   registers; each fails on its planted fault.
@@ -59,9 +61,9 @@ Open:
   BIST paths and a post-route repair.
 - Global routing still reports 425 congested edges over the macro field; the
   detailed router cleared them.
-- `drc`, `lvs` and `gatesim` were started on the routed block and had not
-  finished when these figures were taken; `make signoff` as one run has not
-  been done.
+- `drc` (the kit's main and extra rules) was started on the routed GDS and
+  had not finished when these figures were taken; `make signoff` as one run
+  has not been done.
 - RTL freeze is not declared, so the outline is still computed from the
   netlist.
 - Nine mutants survive above the bars; doc/verification.rst gives the reason
