@@ -16,6 +16,20 @@ define run_stage
 	@$(FLOW_ENV) $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
+# SOURCE STAMPS
+# A stage depends on a stamp of its sources, which is rewritten only when their
+# content changes. A fresh checkout gives every source a new date, and only
+# the stages whose inputs really differ are then redone.
+STAMPS := $(FLOW_RESULTS)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: synth floorplan scan pdn place_global place
 
 synth: $(FLOW_RESULTS)/1_synth.v
@@ -26,27 +40,34 @@ place_global: $(FLOW_RESULTS)/3_place_global.odb $(FLOW_REPORTS)/3_place_global_
 place: $(FLOW_RESULTS)/3_place.odb
 
 # SYNTHESIS
-$(FLOW_RESULTS)/1_synth.v: flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(wildcard design.json) $(wildcard rtl/*.sv)
+SOURCES_1_synth_v := flow/synth.tcl flow/abc.script $(FLOW_COMMON) $(wildcard design.json) $(wildcard rtl/*.sv)
+$(FLOW_RESULTS)/1_synth.v: $(STAMPS)/1_synth_v.sha256
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
 # FLOORPLAN
-$(FLOW_RESULTS)/2_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.v
+SOURCES_2_floorplan_odb := flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/2_floorplan.odb: $(STAMPS)/2_floorplan_odb.sha256 $(FLOW_RESULTS)/1_synth.v
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(FLOW_RESULTS)/2_scan.odb: flow/scan.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_floorplan.odb
+SOURCES_2_scan_odb := flow/scan.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/2_scan.odb: $(STAMPS)/2_scan_odb.sha256 $(FLOW_RESULTS)/2_floorplan.odb
 	$(call run_stage,2_scan,$(OPENROAD) flow/scan.tcl)
 
-$(FLOW_RESULTS)/2_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_RESULTS)/2_scan.odb
+SOURCES_2_pdn_odb := flow/pdn.tcl $(FLOW_COMMON)
+$(FLOW_RESULTS)/2_pdn.odb: $(STAMPS)/2_pdn_odb.sha256 $(FLOW_RESULTS)/2_scan.odb
 	$(call run_stage,2_pdn,$(OPENROAD) flow/pdn.tcl)
 
 # PLACEMENT
-$(FLOW_RESULTS)/3_place_global.odb: flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/2_pdn.odb
+SOURCES_3_place_global_odb := flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/3_place_global.odb: $(STAMPS)/3_place_global_odb.sha256 $(FLOW_RESULTS)/2_pdn.odb
 	$(call run_stage,3_place_global,$(OPENROAD) flow/place_global.tcl)
 
-$(FLOW_REPORTS)/3_place_global_shift.txt: flow/check_mode.tcl $(FLOW_RESULTS)/3_place_global.odb
+SOURCES_3_place_global_shift_txt := flow/check_mode.tcl
+$(FLOW_REPORTS)/3_place_global_shift.txt: $(STAMPS)/3_place_global_shift_txt.sha256 $(FLOW_RESULTS)/3_place_global.odb
 	$(call run_stage,3_place_global_shift,MODE=shift $(OPENROAD) flow/check_mode.tcl)
 
-$(FLOW_RESULTS)/3_place.odb: flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/3_place_global.odb $(FLOW_REPORTS)/3_place_global_shift.txt
+SOURCES_3_place_odb := flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/3_place.odb: $(STAMPS)/3_place_odb.sha256 $(FLOW_RESULTS)/3_place_global.odb $(FLOW_REPORTS)/3_place_global_shift.txt
 	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
 
 .PHONY: cts route_global route final gds clock-report layout-picture
@@ -58,30 +79,37 @@ final: $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/6_final_shift.txt
 gds: $(FLOW_RESULTS)/6_final.gds
 
 # CLOCK TREE
-$(FLOW_RESULTS)/4_1_cts.odb: flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/3_place.odb
+SOURCES_4_1_cts_odb := flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts_odb.sha256 $(FLOW_RESULTS)/3_place.odb
 	$(call run_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
-$(FLOW_RESULTS)/4_cts.odb: flow/cts_shift.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/4_1_cts.odb
+SOURCES_4_cts_odb := flow/cts_shift.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/4_cts.odb: $(STAMPS)/4_cts_odb.sha256 $(FLOW_RESULTS)/4_1_cts.odb
 	$(call run_stage,4_2_cts_shift,$(OPENROAD) flow/cts_shift.tcl)
 
 # ROUTING
 # Detailed routing takes most of the run, so it gets the most threads.
 ROUTE_THREADS ?= 8
 
-$(FLOW_RESULTS)/5_route_global.odb: flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/4_cts.odb
+SOURCES_5_route_global_odb := flow/route_global.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/5_route_global.odb: $(STAMPS)/5_route_global_odb.sha256 $(FLOW_RESULTS)/4_cts.odb
 	$(call run_stage,5_1_route_global,$(OPENROAD) flow/route_global.tcl)
 
-$(FLOW_RESULTS)/5_route.odb: flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/5_route_global.odb
+SOURCES_5_route_odb := flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/5_route.odb: $(STAMPS)/5_route_odb.sha256 $(FLOW_RESULTS)/5_route_global.odb
 	$(call run_stage,5_2_route,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_detail.tcl)
 
 # FINAL VIEWS
-$(FLOW_RESULTS)/6_final.odb: flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_RESULTS)/5_route.odb
+SOURCES_6_final_odb := flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/6_final_odb.sha256 $(FLOW_RESULTS)/5_route.odb
 	$(call run_stage,6_final,MODE=func $(OPENROAD) flow/final.tcl)
 
-$(FLOW_REPORTS)/6_final_shift.txt: flow/final.tcl $(FLOW_RESULTS)/6_final.odb
+SOURCES_6_final_shift_txt := flow/final.tcl
+$(FLOW_REPORTS)/6_final_shift.txt: $(STAMPS)/6_final_shift_txt.sha256 $(FLOW_RESULTS)/6_final.odb
 	$(call run_stage,6_final_shift,MODE=shift $(OPENROAD) flow/final.tcl)
 
-$(FLOW_RESULTS)/6_final.gds: flow/gds.py $(FLOW_RESULTS)/6_final.odb
+SOURCES_6_final_gds := flow/gds.py
+$(FLOW_RESULTS)/6_final.gds: $(STAMPS)/6_final_gds.sha256 $(FLOW_RESULTS)/6_final.odb
 	$(call run_stage,6_gds,klayout -zz -rd design=cre -rd in_def=$(FLOW_RESULTS)/6_final.def -rd out_gds=$@ -r flow/gds.py)
 
 # CLOCK ARRIVALS

@@ -68,7 +68,6 @@ Open:
   netlist.
 - Nine mutants survive above the bars; doc/verification.rst gives the reason
   for each.
-- A make stage is redone when a file date changes, not only its content.
 
 ## Use
 
