@@ -70,3 +70,6 @@ each run is in the file named in the first column.
 Synthesized cells by unit are in `cells.rst`_.
 
 .. _cells.rst: cells.rst
+
+The layout picture ``cre_layout.png`` is written by ``make layout-picture``
+(scripts/layout_picture.py) from the GDS of r4.
