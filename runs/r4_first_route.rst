@@ -30,8 +30,9 @@ Sign-off
 
 These checks passed: placement, macros, grid, routing, antenna, parasitics,
 corners, clocks, constrained, sdc, exceptions, size, structure, equiv,
-crossings, power, ir, lvs (10 of 10 items, SRAMs as the kit's black boxes,
-1,053 s) and gatesim (24 of 24 items, 522 s). The sign-off's own lines for the failures::
+crossings, power, ir, drc (3 of 3 items, the kit's main and extra rules,
+2,481 s; density not checked), lvs (10 of 10 items, 1,053 s), both with the
+SRAMs as the kit's black boxes, and gatesim (24 of 24 items, 522 s). The sign-off's own lines for the failures::
 
     FAIL  slack        36 of 39 items passed
       fail setup/func/slow_1p08V_125C: -2.9504 ns (at least 0),
@@ -89,7 +90,6 @@ Diagnosis
 * The static IR drop is fed over all 405 TopMetal1 pin shapes, so it shows
   the block's own share only. The chip's drop comes on top.
 
-Not finished in this pass: ``drc`` (started on the routed GDS with the main
-and extra rules; see the README for its state). Not run on this commit:
-``coverage`` and ``mutants`` (both pass in CI), ``faults`` and ``record``.
-No ECO was made.
+Not run on this commit: ``coverage`` and ``mutants`` (both pass in CI),
+``faults`` and ``record``, and the density rules of ``drc``. No ECO was
+made.

@@ -48,9 +48,10 @@ Closed:
 - Flow from RTL to GDS by make, one database per stage.
 - Sign-off checks that pass on the routed block: placement, macros, grid,
   routing (0 violations), antenna, parasitics, corners, clocks, constrained,
-  sdc, exceptions, size, structure, equiv, crossings, power, ir, lvs, and
-  gatesim (all twelve runs on the synthesized and the final netlist, from
-  random and all-one starts).
+  sdc, exceptions, size, structure, equiv, crossings, power, ir, drc (the
+  kit's main and extra rules, without the density rules), lvs, and gatesim
+  (all twelve runs on the synthesized and the final netlist, from random and
+  all-one starts).
 - Own checks: floorplan and scan targets, scan shift through every chain,
   no unknown control output after reset, clock arrivals at the port
   registers; each fails on its planted fault.
@@ -61,9 +62,8 @@ Open:
   BIST paths and a post-route repair.
 - Global routing still reports 425 congested edges over the macro field; the
   detailed router cleared them.
-- `drc` (the kit's main and extra rules) was started on the routed GDS and
-  had not finished when these figures were taken; `make signoff` as one run
-  has not been done.
+- `make signoff` as one run has not been done; the checks above ran by
+  groups on the same database. Metal density was not checked.
 - RTL freeze is not declared, so the outline is still computed from the
   netlist.
 - Nine mutants survive above the bars; doc/verification.rst gives the reason
