@@ -86,11 +86,14 @@ module cre_exp2 #(
   endfunction
 
   // TABLES
-  logic [15:0] base_table [64];   // below 65536 for k = 0..63
+  // Every base lies in [32768, 65536), so its bit 15 is 1. The table holds
+  // bits 14:0 and the mantissa adds the leading one, so that no register
+  // holds a bit that the table makes constant.
+  logic [14:0] base_table [64];
   logic [9:0]  step_table [64];
 
   for (genvar k = 0; k < 64; k++) begin : g_table
-    assign base_table[k] = 16'(exp2_entry(k));
+    assign base_table[k] = 15'(exp2_entry(k));
     assign step_table[k] = 10'(exp2_entry(k + 1) - exp2_entry(k));
   end
 
@@ -139,7 +142,7 @@ module cre_exp2 #(
     assign gain = gain_log[16*lane +: 16];
 
     logic [4:0]  lookup_exponent;
-    logic [15:0] lookup_base;
+    logic [14:0] lookup_base;
     logic [9:0]  lookup_step;
     logic [4:0]  lookup_fraction;
 
@@ -156,7 +159,7 @@ module cre_exp2 #(
     assign step_product = lookup_step * lookup_fraction;
 
     logic [4:0]  interpolate_exponent;
-    logic [15:0] interpolate_base;
+    logic [14:0] interpolate_base;
     logic [9:0]  interpolate_offset;
 
     always_ff @(posedge data_clk) begin
@@ -171,7 +174,7 @@ module cre_exp2 #(
     logic [4:0]  exponent_value;
 
     always_ff @(posedge data_clk) begin
-      mantissa_value <= interpolate_base + 16'(interpolate_offset);
+      mantissa_value <= {1'b1, interpolate_base} + 16'(interpolate_offset);
       exponent_value <= interpolate_exponent;
     end
 

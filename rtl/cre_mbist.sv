@@ -21,7 +21,9 @@ module cre_mbist (
   output logic       bist_invalidate
 );
 
-  typedef enum logic [2:0] {
+  // The wrappers register the bus once more and take two cycles to compare,
+  // so the last fail flags settle three cycles after DRAIN.
+  typedef enum logic [3:0] {
     IDLE,
     WAIT_IDLE,
     ENTER,                                  // A_BIST_EN high, no operation
@@ -29,6 +31,8 @@ module cre_mbist (
     LAST_OPERATION,
     LEAVE,                                  // A_BIST_EN high, no operation
     DRAIN,                                  // A_BIST_EN low, last compare
+    DRAIN_BUS,                              // last compare in the wrapper's bus register
+    DRAIN_COMPARE,                          // last byte mismatch flags registered
     FINISH
   } state_t;
 
@@ -71,7 +75,9 @@ module cre_mbist (
         MARCH:          if (last_operation) state <= LAST_OPERATION;
         LAST_OPERATION: state <= LEAVE;
         LEAVE:          state <= DRAIN;
-        DRAIN:          state <= FINISH;
+        DRAIN:          state <= DRAIN_BUS;
+        DRAIN_BUS:      state <= DRAIN_COMPARE;
+        DRAIN_COMPARE:  state <= FINISH;
         default:        state <= IDLE;
       endcase
     end
