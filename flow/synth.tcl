@@ -21,9 +21,9 @@ read_slang -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions {*}$i
 hierarchy -check -top $design
 
 # GENERIC SYNTHESIS
-synth -top $design -hieropt -run :fine
+synth -top $design -hieropt -nofsm -run :fine
 opt -full -purge
-synth -top $design -run fine:check
+synth -top $design -nofsm -run fine:check
 
 # REGISTER NAMES
 splitnets
