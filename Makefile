@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 THREADS ?= 4
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 export THREADS
 export TMPDIR := /tmp
 
@@ -44,7 +45,7 @@ FINAL_CHECKS := \
 	"$(MAKE) x-check" \
 	"$(MAKE) clock-report" \
 	"CHECK_DATABASE=build/cre/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl" \
-	"signoff run signoff/cre.toml -j $(SIGNOFF_CORES)"
+	"signoff run signoff/cre.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"
 
 signoff: final gds
 	@failed=0; \

@@ -370,8 +370,9 @@ All eight macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um,
 150,102 um2 each, 1,200,819 um2 together) behind ``cre_sram_512x64``. The
 wrapper ties ``A_DLY`` and the bit masks to 1, clocks both ports from ``clk``,
 registers ``A_DOUT`` in a capture register that loads in the cycle after each
-read, and compares the captured word with the expected March value during
-BIST. At the slow corner the read access is 6.4 to 6.6 ns, so ``A_DOUT`` feeds
+read, registers the BIST bus once more beside the macro, and compares the
+captured word with the expected March value during BIST in two cycles: a
+mismatch bit for each byte, then the sticky fail flag. At the slow corner the read access is 6.4 to 6.6 ns, so ``A_DOUT`` feeds
 only that register.
 
 Line store
@@ -435,9 +436,16 @@ BIST
 ports: up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0),
 over 512 words with all-zero and all-one words. ``A_MEN`` and ``A_BIST_MEN``
 are low for a cycle on either side of every change of ``A_BIST_EN``, as the
-macro's datasheet requires. Each wrapper keeps its own sticky fail flag, so the
-read data does not leave the macro's channel. A run takes about 10 x 512
-operations.
+macro's datasheet requires. Each wrapper registers the controller's bus
+before it reaches the macro, so the broadcast across the field is one path
+from register to register, and the 64 ``A_BIST_DIN`` pins are driven from a
+register in the channel. Each wrapper keeps its own sticky fail flag, so the
+read data does not leave the macro's channel. The compare takes two cycles
+after the capture register, and the controller waits three cycles after its
+last compare before it samples the flags. A run takes about 10 x 512
+operations. The extra stages came from the first routed block, where the
+single-cycle compare and the unregistered data broadcast missed setup by up
+to 2.95 ns (runs/r4_first_route.rst).
 
 Clocks, resets and modes
 ------------------------
@@ -493,19 +501,34 @@ unit                    function
 ``cre_reset_sync``      reset synchronizer wrapper
 ======================  ==============================================================================
 
+RTL freeze
+----------
+
+The RTL is frozen. The last changes before the freeze came from the first
+routed block (runs/r4_first_route.rst): the BIST bus is registered again in
+each SRAM wrapper and the BIST compare takes two cycles, and the exp2 table
+holds the bits below its constant leading one. After the freeze, an RTL
+change needs a reason from a report, a review or a failing test, cited in its
+commit, and the outline below stays as it is.
+
 Floorplan and clocking
 ----------------------
 
 The outline is a rectangle 1.6 times as wide as it is high, sized so that the
 synthesized standard cells and the macros fill 46% of the core. The die, not
-only the core, keeps the 1.6 ratio, so the flow solves for the die height
-``h`` from ``(1.6 h - 2m) (h - 2m) = A / 0.46`` with the core margin
-``m = 10.08 um`` and rounds to the site grid, instead of passing
-``initialize_floorplan -aspect_ratio 0.625``, which holds the core to the ratio
-and left the die 1% off. With ``A = 0.658 + 1.201 = 1.859 mm2`` of cells and
-macros from the synthesis of commit b5ab520, the core is 4.04 mm2 and the die
-2,568.96 x 1,605.66 um. Scan replacement, repair and the clock tree then add
-about 0.2 mm2 of cells.
+only the core, keeps the 1.6 ratio, so the die height ``h`` solves
+``(1.6 h - 2m) (h - 2m) = A / 0.46`` with the core margin ``m = 10.08 um``,
+rounded to the site grid, instead of ``initialize_floorplan -aspect_ratio
+0.625``, which holds the core to the ratio and left the die 1% off.
+
+The outline is fixed at the RTL freeze. The frozen RTL synthesizes to
+``A = 0.668 + 1.201 = 1.869 mm2`` of cells (668,320 um2, after the removal of
+ABC's buffers) and macros (1,200,819 um2), so the core is 4.063 mm2 and the
+die 2,575.68 x 1,609.86 um (4,146,484 um2; ratio 1.59994). The flow
+places these figures as they stand, and reports the outline that the same
+derivation gives on the netlist it reads, so that an RTL change after the
+freeze shows as a difference in the floorplan report. Scan replacement,
+repair and the clock tree then add about 0.2 mm2 of cells.
 
 The eight macros stand along the north edge, turned on their side
 (191.34 um wide, 784.48 um high), in four facing pairs with their pin edges

@@ -314,19 +314,20 @@ Not covered here
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Nine mutants of the default draw survive the twelve runs. We worked each one
-through the RTL and then ran it under longer stimuli than the runs, comparing
-every output port in every cycle with the unmutated design: resets of one and
-two cycles at each cycle around the tail of a row and the end of a
-configuration line and at every third cycle in the 40 cycles after a start of
-frame, starts of frame
-swept cycle by cycle across the end of the flush and more coarsely into live
-rows on valid statistics, and BIST requests swept across a flush and after a
-line error. They change no port in any of these, and the reasons below hold
-for every input with ``test_mode`` at 0. Mutant 97 of that draw, which
-shortened the flush drain, is now caught by the early_sof run's start of
-frame during the drain. Mutant 33 survived in a later draw. Its reason below
-comes from reading the RTL only; it was not put through the scratch run.
+Seven mutants of the default draw on the frozen RTL survive the twelve runs
+(three in the draw over all logic, four in the control draw). The draw
+numbers below are those of that run. In an earlier draw on the same units we
+worked each of these changes through the RTL and ran it under longer stimuli
+than the runs, comparing every output port in every cycle with the unmutated
+design: resets of one and two cycles at each cycle around the tail of a row
+and the end of a configuration line and at every third cycle in the 40
+cycles after a start of frame, starts of frame swept cycle by cycle across
+the end of the flush and more coarsely into live rows on valid statistics,
+and BIST requests swept across a flush and after a line error. They changed
+no port in any of these, and the reasons below hold for every input with
+``test_mode`` at 0. The scratch runs were not repeated on the frozen RTL,
+whose changes lie in the SRAM wrappers, the BIST controller and the exp2
+table, away from these registers.
 
 ======  ====================================  ==============================================
 mutant  change                                why no run can catch it
@@ -359,33 +360,24 @@ mutant  change                                why no run can catch it
                                               cycles, so it loads the reset values again. A
                                               start of frame in that time restarts the count
                                               as in the design.
-96      capture register of line SRAM 4       The extra loads happen only while
-        loads in every BIST cycle             ``A_BIST_EN`` is high. Each BIST compare still
-                                              sees the word loaded in the cycle after its
-                                              read, and every word event of a frame reads all
-                                              six line SRAMs, so their capture registers are
-                                              loaded again before a window row uses them.
-98      ``cre_recon``, ``cell_sum`` updates   Within an output row the beats reach the state
+97      ``cre_recon``, ``cell_sum`` updates   Within an output row the beats reach the state
         whenever the pipeline clock runs      stage back to back, so the update enable is
                                               high for the whole row. The extra updates fall
                                               between rows, after the output register has
                                               taken the last beat, and the next row start
                                               loads the sum again.
-104     ``cre_frame_ctrl``, ``tail_wait``     Its input is ``arrive_last``, which is reset,
+103     ``cre_frame_ctrl``, ``tail_wait``     Its input is ``arrive_last``, which is reset,
         has no reset                          so it is 0 after the first clock edge of a
                                               reset, before ``window_tail`` leaves reset.
-105     ``cre_recon``, ``row_use`` loads on   ``frame_use`` changes only at a restart, 32
+104     ``cre_recon``, ``row_use`` loads on   ``frame_use`` changes only at a restart, 32
         every beat                            cycles after a start of frame. By then the
                                               beats of a stopped frame have left
                                               ``cre_recon``, and output row 0 of the new
                                               frame comes three lines later, so ``row_use``
                                               keeps the value of the frame's first beat.
-33      ``cre_recon``, ``input_valid``        It is on the free clock and its input is the
-        has no reset                          window's valid bit, which is reset, so the
-                                              first clock edge of a reset clears it.
 ======  ====================================  ==============================================
 
-Mutants 25, 33, 91 and 104 would show only if a reset could fall and rise
+Mutants 25, 91 and 103 would show only if a reset could fall and rise
 between two clock edges. That needs ``test_mode`` at 1, which bypasses the
 reset synchronizer, and the interface specification defines no functional
 behaviour in test mode, so the bench holds it at 0.

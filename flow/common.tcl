@@ -41,7 +41,14 @@ set place_density 0.60
 # Legalization may move a cell up to 800 um north or south, because the blocked
 # strips beside the macro field are taller than the default search of 100 rows.
 set max_displacement {400 800}
-set setup_margin 0.0
+# Setup is repaired to this slack at placement and after the tree. At 0 the
+# routed block lost 2 ns on long nets against the placement estimate
+# (runs/r4_first_route.rst).
+set setup_margin 0.3
+# Slew and capacitance are repaired this many percent inside the limits, for
+# the same reason.
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # SCAN
 set scan_chains 8

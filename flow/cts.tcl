@@ -82,7 +82,6 @@ report_checks -path_delay max -corner slow -group_path_count 5 > $reports/4_cts_
 # TIMING REPAIR
 # Hold is repaired with a margin at both corners, since extraction after
 # routing moves it by some tens of picoseconds.
-set setup_margin 0.0
 set hold_margin 0.04
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
@@ -109,7 +108,7 @@ if {[llength $chained] > 0} {
 
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 
 # DETAILED PLACEMENT
 detailed_placement -max_displacement $max_displacement

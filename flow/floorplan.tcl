@@ -14,10 +14,16 @@ read_constraints constraints/cre_func.sdc
 remove_buffers
 
 # OUTLINE
-# The die, not the core, is 1.6 times as wide as it is high, and the core
-# inside its margin holds the cells and macros at the planned utilization.
+# The outline is fixed at the RTL freeze (doc/plan.rst, Floorplan and
+# clocking). The die is 1.6 times as wide as it is high, and was sized so
+# that the frozen netlist's standard cells and macros fill 46% of the core.
+set die_width 2575.68
+set die_height 1609.86
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+# The same derivation on the netlist read here is reported beside the fixed
+# outline, so that a later change of area shows in the floorplan report.
 set instance_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -27,9 +33,11 @@ set core_area [expr {$instance_area / $core_utilization}]
 set width_ratio [expr {1.0 / $aspect_ratio}]
 set linear [expr {-2.0 * $core_margin * ($width_ratio + 1.0)}]
 set constant [expr {4.0 * $core_margin * $core_margin - $core_area}]
-set die_height [expr {(-$linear + sqrt($linear * $linear - 4.0 * $width_ratio * $constant)) / (2.0 * $width_ratio)}]
-set die_height [expr {round($die_height / 0.42) * 0.42}]
-set die_width [expr {round($width_ratio * $die_height / 0.48) * 0.48}]
+set derived_height [expr {(-$linear + sqrt($linear * $linear - 4.0 * $width_ratio * $constant)) / (2.0 * $width_ratio)}]
+set derived_height [expr {round($derived_height / 0.42) * 0.42}]
+set derived_width [expr {round($width_ratio * $derived_height / 0.48) * 0.48}]
+utl::info FLW 12 [format "outline %.2f x %.2f um fixed, %.2f x %.2f um derived from this netlist" \
+    $die_width $die_height $derived_width $derived_height]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
@@ -53,6 +61,7 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set channel [open $reports/floorplan.txt w]
 puts $channel "die_um [lmap v [[$block getDieArea] ll] {expr {$v / double($units)}}] [lmap v [[$block getDieArea] ur] {expr {$v / double($units)}}]"
 puts $channel "core_um [expr {$core_left / double($units)}] [expr {$core_bottom / double($units)}] [expr {$core_right / double($units)}] [expr {$core_top / double($units)}]"
+puts $channel [format "derived_die_um %.2f %.2f" $derived_width $derived_height]
 close $channel
 
 # MACRO FIELD

@@ -70,11 +70,12 @@ SOURCES_3_place_odb := flow/place.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/3_place_odb.sha256 $(FLOW_RESULTS)/3_place_global.odb $(FLOW_REPORTS)/3_place_global_shift.txt
 	$(call run_stage,3_place,$(OPENROAD) flow/place.tcl)
 
-.PHONY: cts route_global route final gds clock-report layout-picture
+.PHONY: cts route_global route eco final gds clock-report layout-picture
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 route_global: $(FLOW_RESULTS)/5_route_global.odb
 route: $(FLOW_RESULTS)/5_route.odb
+eco: $(FLOW_RESULTS)/5_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/6_final_shift.txt
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -99,9 +100,20 @@ SOURCES_5_route_odb := flow/route_detail.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/5_route_odb.sha256 $(FLOW_RESULTS)/5_route_global.odb
 	$(call run_stage,5_2_route,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_detail.tcl)
 
+# ECO
+# Hold, slew and capacitance are repaired on the extracted routed block, and
+# only the touched nets are routed again.
+SOURCES_5_route_spef := flow/eco_extract.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/5_route.spef: $(STAMPS)/5_route_spef.sha256 $(FLOW_RESULTS)/5_route.odb
+	$(call run_stage,5_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+
+SOURCES_5_eco_odb := flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/5_eco.odb: $(STAMPS)/5_eco_odb.sha256 $(FLOW_RESULTS)/5_route.spef
+	$(call run_stage,5_4_eco,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+
 # FINAL VIEWS
 SOURCES_6_final_odb := flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC)
-$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/6_final_odb.sha256 $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/6_final_odb.sha256 $(FLOW_RESULTS)/5_eco.odb
 	$(call run_stage,6_final,MODE=func $(OPENROAD) flow/final.tcl)
 
 SOURCES_6_final_shift_txt := flow/final.tcl

@@ -14,7 +14,7 @@ repair_tie_fanout -separation 10 [join $tie_low /]
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # TIMING REPAIR
 detailed_placement -max_displacement $max_displacement

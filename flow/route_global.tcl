@@ -34,8 +34,10 @@ utl::info FLW 60 "global route: $overflow_edges congested edges"
 check_antennas -report_file $reports/5_route_global_antennas.txt
 
 # REPORTS
-# Timing is repaired after the tree and only reported here. A hold repair with
-# incremental global routing made no move in 15 minutes on this block.
+# Timing and slew are repaired after the tree and again on the extracted
+# routed block (flow/eco.tcl), and only reported here. On global-route
+# parasitics every repair step reroutes the whole grid: repair_design made no
+# progress in 25 minutes on this block.
 estimate_parasitics -global_routing
 set channel [open $reports/5_route_global.txt w]
 puts $channel [format "setup_wns_slow_ns %.3f" [sta::worst_slack -corner slow -max]]

@@ -160,13 +160,17 @@ if {[lindex [split $route_layers -] end] ne "Metal5" || [lindex [split $signal_l
     fail "the flow routes signals up to [lindex [split $route_layers -] end], not Metal5"
 }
 set top_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach layer [lsort -unique [lmap shape [$wire getShapes] {[$shape getTechLayer] getName}]] {
-        if {[[[ord::get_db_tech] findLayer $layer] getRoutingLevel] > $top_level} {
-            fail "signal net [$net getName] is routed on $layer"
+    $decoder begin $wire
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            fail "signal net [$net getName] is routed on [$layer getName]"
+            break
         }
     }
 }

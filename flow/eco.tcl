@@ -1,0 +1,136 @@
+source flow/common.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+# ECO ON THE ROUTED DATABASE
+# The last hold, slew and capacitance misses are repaired on the extracted
+# parasitics of the routed block. Only new, resized and moved cells change,
+# and only their nets are routed again.
+set ::clock_tree_built 1
+load_design $results/5_route.odb constraints/cre_func.sdc
+set block [ord::get_db_block]
+set_routing_layers -signal $route_layers -clock $route_layers
+set_dont_use $dont_use_cells
+
+# New nets carry no parasitics until they are routed, so setup is repaired
+# to a small positive slack that covers their wire. The hold margin covers
+# the difference between this extraction and sign-off's.
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+
+# EXTRACTED PARASITICS
+read_spef $results/5_route.spef
+
+set channel [open $reports/5_eco_before.txt w]
+puts $channel [format "setup_wns_slow_ns %.3f" [sta::worst_slack -corner slow -max]]
+puts $channel [format "setup_tns_slow_ns %.3f" [sta::total_negative_slack -corner slow -max]]
+puts $channel [format "hold_wns_fast_ns %.3f" [sta::worst_slack -corner fast -min]]
+puts $channel [format "hold_wns_slow_ns %.3f" [sta::worst_slack -corner slow -min]]
+puts $channel [format "hold_tns_fast_ns %.3f" [sta::total_negative_slack -corner fast -min]]
+puts $channel [format "slew_violations %d" [sta::max_slew_violation_count]]
+puts $channel [format "capacitance_violations %d" [sta::max_capacitance_violation_count]]
+close $channel
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/5_eco_before_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_before_electrical.txt
+
+# CELLS BEFORE THE REPAIR
+# Each cell's master and location, to find afterwards what the repair and
+# legalization touched.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# Fill is taken out so that new cells find room, and put back at the end.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 0 -cap_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
+
+# LEGALIZATION
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement -max_displacement $max_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Every net on a new, resized or moved cell loses its wire; the rest keep
+# theirs.
+set touched {}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name]} {
+        incr new_cells
+    } elseif {[dict get $before $name] ne $state} {
+        incr changed_cells
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 80 "ECO: $new_cells new cells, $changed_cells resized or moved, [dict size $touched] nets routed again"
+
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+# DETAILED ROUTE
+set route_arguments [list -output_drc $reports/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+set diode sg13g2_antennanp
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas $diode -iterations 1
+    detailed_route {*}$route_arguments
+    incr rounds
+}
+check_antennas -report_file $reports/5_eco_antennas.txt
+
+# FILL
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $results/5_eco.odb
+
+# REPORTS
+set violations 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+    set channel [open $reports/5_eco_drc.rpt]
+    set violations [regexp -all {violation type} [read $channel]]
+    close $channel
+}
+set channel [open $reports/5_eco.txt w]
+puts $channel [format "new_cells %d" $new_cells]
+puts $channel [format "changed_cells %d" $changed_cells]
+puts $channel [format "rerouted_nets %d" [dict size $touched]]
+puts $channel [format "router_violations %d" $violations]
+puts $channel [format "antenna_repair_rounds %d" $rounds]
+close $channel

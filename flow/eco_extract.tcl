@@ -1,0 +1,11 @@
+source flow/common.tcl
+set results $::env(RESULTS)
+
+# EXTRACTION FOR THE ECO
+# Extraction rewrites the routed wires, after which the detailed router stops
+# on them (DRT-1010), so the ECO reads this SPEF in a session of its own.
+set ::clock_tree_built 1
+load_design $results/5_route.odb constraints/cre_func.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/5_route.spef
