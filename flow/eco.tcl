@@ -1,13 +1,17 @@
 source flow/common.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
+set database $::env(ECO_DATABASE)
+set output $::env(ECO_OUTPUT)
 
 # ECO ON THE ROUTED DATABASE
 # The last hold, slew and capacitance misses are repaired on the extracted
 # parasitics of the routed block. Only new, resized and moved cells change,
-# and only their nets are routed again.
+# and only their nets are routed again. New nets are judged without wire
+# until they are routed, so the flow runs two rounds, each on a fresh
+# extraction.
 set ::clock_tree_built 1
-load_design $results/5_route.odb constraints/cre_func.sdc
+load_design $results/$database.odb constraints/cre_func.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal $route_layers -clock $route_layers
 set_dont_use $dont_use_cells
@@ -19,9 +23,9 @@ set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
 # EXTRACTED PARASITICS
-read_spef $results/5_route.spef
+read_spef $results/$database.spef
 
-set channel [open $reports/5_eco_before.txt w]
+set channel [open $reports/${output}_before.txt w]
 puts $channel [format "setup_wns_slow_ns %.3f" [sta::worst_slack -corner slow -max]]
 puts $channel [format "setup_tns_slow_ns %.3f" [sta::total_negative_slack -corner slow -max]]
 puts $channel [format "hold_wns_fast_ns %.3f" [sta::worst_slack -corner fast -min]]
@@ -30,8 +34,8 @@ puts $channel [format "hold_tns_fast_ns %.3f" [sta::total_negative_slack -corner
 puts $channel [format "slew_violations %d" [sta::max_slew_violation_count]]
 puts $channel [format "capacitance_violations %d" [sta::max_capacitance_violation_count]]
 close $channel
-report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/5_eco_before_hold.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/5_eco_before_electrical.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -format end > $reports/${output}_before_hold.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${output}_before_electrical.txt
 
 # CELLS BEFORE THE REPAIR
 # Each cell's master and location, to find afterwards what the repair and
@@ -97,10 +101,10 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 80 "ECO: $new_cells new cells, $changed_cells resized or moved, [dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
 # DETAILED ROUTE
-set route_arguments [list -output_drc $reports/5_eco_drc.rpt -verbose 1]
+set route_arguments [list -output_drc $reports/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
 set diode sg13g2_antennanp
@@ -110,7 +114,7 @@ while {[check_antennas] > 0 && $rounds < 3} {
     detailed_route {*}$route_arguments
     incr rounds
 }
-check_antennas -report_file $reports/5_eco_antennas.txt
+check_antennas -report_file $reports/${output}_antennas.txt
 
 # FILL
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -118,16 +122,16 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-write_db $results/5_eco.odb
+write_db $results/$output.odb
 
 # REPORTS
 set violations 0
-if {[file exists $reports/5_eco_drc.rpt]} {
-    set channel [open $reports/5_eco_drc.rpt]
+if {[file exists $reports/${output}_drc.rpt]} {
+    set channel [open $reports/${output}_drc.rpt]
     set violations [regexp -all {violation type} [read $channel]]
     close $channel
 }
-set channel [open $reports/5_eco.txt w]
+set channel [open $reports/$output.txt w]
 puts $channel [format "new_cells %d" $new_cells]
 puts $channel [format "changed_cells %d" $changed_cells]
 puts $channel [format "rerouted_nets %d" [dict size $touched]]

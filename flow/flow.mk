@@ -101,15 +101,23 @@ $(FLOW_RESULTS)/5_route.odb: $(STAMPS)/5_route_odb.sha256 $(FLOW_RESULTS)/5_rout
 	$(call run_stage,5_2_route,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/route_detail.tcl)
 
 # ECO
-# Hold, slew and capacitance are repaired on the extracted routed block, and
-# only the touched nets are routed again.
+# Hold, slew, capacitance and setup are repaired on the extracted routed
+# block in two rounds, and only the touched nets are routed again.
 SOURCES_5_route_spef := flow/eco_extract.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_RESULTS)/5_route.spef: $(STAMPS)/5_route_spef.sha256 $(FLOW_RESULTS)/5_route.odb
-	$(call run_stage,5_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run_stage,5_3_eco_extract,ECO_DATABASE=5_route $(OPENROAD) flow/eco_extract.tcl)
+
+SOURCES_5_eco_1_odb := flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/5_eco_1.odb: $(STAMPS)/5_eco_1_odb.sha256 $(FLOW_RESULTS)/5_route.spef
+	$(call run_stage,5_4_eco_1,ECO_DATABASE=5_route ECO_OUTPUT=5_eco_1 THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+
+SOURCES_5_eco_1_spef := flow/eco_extract.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/5_eco_1.spef: $(STAMPS)/5_eco_1_spef.sha256 $(FLOW_RESULTS)/5_eco_1.odb
+	$(call run_stage,5_5_eco_extract,ECO_DATABASE=5_eco_1 $(OPENROAD) flow/eco_extract.tcl)
 
 SOURCES_5_eco_odb := flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC)
-$(FLOW_RESULTS)/5_eco.odb: $(STAMPS)/5_eco_odb.sha256 $(FLOW_RESULTS)/5_route.spef
-	$(call run_stage,5_4_eco,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
+$(FLOW_RESULTS)/5_eco.odb: $(STAMPS)/5_eco_odb.sha256 $(FLOW_RESULTS)/5_eco_1.spef
+	$(call run_stage,5_6_eco_2,ECO_DATABASE=5_eco_1 ECO_OUTPUT=5_eco THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
 
 # FINAL VIEWS
 SOURCES_6_final_odb := flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC)
