@@ -50,6 +50,39 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
+
+# DRIVERS OF NETS OVER THE FIELD
+# A net that crosses the macro field can take no buffer over the SRAMs, and
+# repair_design leaves it over its limit without resizing the driver (a
+# sg13g2_buf_1 with 0.40 pF on a 1,030 um net). The driver of each pin still
+# over its slew or capacitance limit is upsized instead, if it is a buffer or
+# an inverter: two sizes up, at most to size 16.
+report_check_types -max_slew -max_capacitance -violators > $reports/${output}_electrical_left.txt
+set channel [open $reports/${output}_electrical_left.txt]
+set violators [regexp -all -inline -line {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} [read $channel]]
+close $channel
+set drivers [dict create]
+foreach {line inst_name pin_name} $violators {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {![$iterm isOutputSignal]} {
+        set iterm [[$iterm getNet] getFirstOutput]
+        if {$iterm eq "NULL"} continue
+    }
+    dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+}
+set upsized 0
+foreach inst [dict values $drivers] {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$inst getMaster] getName] -> family size]} continue
+    if {$size >= 16} continue
+    set master [[ord::get_db] findMaster ${family}_[expr {min(16, $size * 4)}]]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    incr upsized
+}
+utl::info FLW 81 "ECO: $upsized buffers and inverters upsized on nets over their limits"
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 
