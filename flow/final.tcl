@@ -4,7 +4,7 @@ set reports $::env(REPORTS)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 
 set ::clock_tree_built 1
-load_design $results/5_eco.odb constraints/cre_$mode.sdc
+load_design $results/5_clean.odb constraints/cre_$mode.sdc
 set block [ord::get_db_block]
 
 # VIEWS

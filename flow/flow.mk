@@ -75,7 +75,7 @@ $(FLOW_RESULTS)/3_place.odb: $(STAMPS)/3_place_odb.sha256 $(FLOW_RESULTS)/3_plac
 cts: $(FLOW_RESULTS)/4_cts.odb
 route_global: $(FLOW_RESULTS)/5_route_global.odb
 route: $(FLOW_RESULTS)/5_route.odb
-eco: $(FLOW_RESULTS)/5_eco.odb
+eco: $(FLOW_RESULTS)/5_clean.odb
 final: $(FLOW_RESULTS)/6_final.odb $(FLOW_REPORTS)/6_final_shift.txt
 gds: $(FLOW_RESULTS)/6_final.gds
 
@@ -119,9 +119,13 @@ SOURCES_5_eco_odb := flow/eco.tcl $(FLOW_COMMON) $(FLOW_SDC)
 $(FLOW_RESULTS)/5_eco.odb: $(STAMPS)/5_eco_odb.sha256 $(FLOW_RESULTS)/5_eco_1.spef
 	$(call run_stage,5_6_eco_2,ECO_DATABASE=5_eco_1 ECO_OUTPUT=5_eco THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco.tcl)
 
+SOURCES_5_clean_odb := flow/eco_clean.tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(FLOW_RESULTS)/5_clean.odb: $(STAMPS)/5_clean_odb.sha256 $(FLOW_RESULTS)/5_eco.odb
+	$(call run_stage,5_7_clean,THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/eco_clean.tcl)
+
 # FINAL VIEWS
 SOURCES_6_final_odb := flow/final.tcl $(FLOW_COMMON) $(FLOW_SDC)
-$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/6_final_odb.sha256 $(FLOW_RESULTS)/5_eco.odb
+$(FLOW_RESULTS)/6_final.odb: $(STAMPS)/6_final_odb.sha256 $(FLOW_RESULTS)/5_clean.odb
 	$(call run_stage,6_final,MODE=func $(OPENROAD) flow/final.tcl)
 
 SOURCES_6_final_shift_txt := flow/final.tcl
