@@ -59,7 +59,7 @@ says = "X CHECK FAIL m_axis_tvalid"
 
 [[fault]]
 name = "cut_scan_chain"
-build = "SCAN_SHIFT_FAULT=cut python3 scripts/scan_shift.py"
-command = "python3 scripts/scan_shift.py"
+build = "SCAN_NETLIST=build/cre/6_final.v SCAN_SHIFT_FAULT=cut python3 scripts/scan_shift.py"
+command = "SCAN_NETLIST=build/cre/6_final.v python3 scripts/scan_shift.py"
 says = "SCAN SHIFT FAIL chain 3"
-needs = ["build/checks/cre_place.v"]
+needs = ["build/cre/6_final.v"]
