@@ -4,7 +4,7 @@ Runs
 One row for each run of the flow that decided something. WNS and TNS are the
 ``func`` mode at the slow corner, hold is the fast corner, all in ns, from
 OpenROAD's estimate at the stage reached with ideal clocks unless the stage is
-after the clock tree. Area is standard-cell area after the stage. A record of
+after the clock tree, and from sign-off for runs that reached it. Area is standard-cell area after the stage. A record of
 each run is in the file named in the first column.
 
 .. list-table::
@@ -62,7 +62,19 @@ each run is in the file named in the first column.
      - 61,225
      - 894,193
 
+   * - `r5_frozen_rtl.rst`_
+     - 2b9bf22
+     - GDS, whole sign-off
+     - -0.124
+     - -0.25
+     - +0.062
+     - 803
+     - 0
+     - 62,935
+     - 924,497
+
 .. _r1_first_placement.rst: r1_first_placement.rst
+.. _r5_frozen_rtl.rst: r5_frozen_rtl.rst
 .. _r3_channel_width.rst: r3_channel_width.rst
 .. _r4_first_route.rst: r4_first_route.rst
 .. _r2_column_sums.rst: r2_column_sums.rst
@@ -72,4 +84,7 @@ Synthesized cells by unit are in `cells.rst`_.
 .. _cells.rst: cells.rst
 
 The layout picture ``cre_layout.png`` is written by ``make layout-picture``
-(scripts/layout_picture.py) from the GDS of r4.
+(scripts/layout_picture.py) from the GDS of r5. ``signoff.csv`` holds the
+figures of r5's whole sign-off run, written by ``signoff run
+signoff/cre.toml --record`` (``make signoff SIGNOFF_FLAGS=--record``); the
+record check compares later runs with it.
