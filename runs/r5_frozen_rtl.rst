@@ -4,11 +4,15 @@ r5: frozen RTL, fixed outline and the ECO stage
 The flow on a clean checkout of the frozen RTL, by ``make gds`` at six flow
 threads and eight routing threads, and then ``make signoff
 SIGNOFF_FLAGS=--record``, the first whole sign-off run. The run was made
-twice. The first, on commit 1a5cb94, failed routing and LVS on two Metal5
-shorts that the ECO's detailed route left, so a clean-up stage was added and
-the second, on commit 2b9bf22 (flow as in 7161369), rebuilt from the ECO on.
-The flow up to detailed routing had run before in the working build, with
-the same figures at every stage.
+twice in the same build. The first, on commit 1a5cb94, failed routing and
+LVS on two Metal5 shorts that the ECO's detailed route left. A clean-up stage
+was added, and the second, on commit 2b9bf22 (flow as in 7161369), made
+that stage (12 routing threads), the final views and the GDS, and reused the
+earlier stages, whose sources had not changed. Before the first,
+``make gds`` was stopped and started again twice, when the ECO script
+changed, and each start redid only the stages whose sources had changed. The
+flow up to detailed routing had run before in the working build, with the
+same figures at every stage.
 
 Changes against r4
 ------------------
