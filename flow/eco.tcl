@@ -7,8 +7,8 @@ set output $::env(ECO_OUTPUT)
 # ECO ON THE ROUTED DATABASE
 # The last hold, slew and capacitance misses are repaired on the extracted
 # parasitics of the routed block. Only new, resized and moved cells change,
-# and only their nets are routed again. New nets are judged without wire
-# until they are routed, so the flow runs two rounds, each on a fresh
+# and only their nets are routed again. A new net is judged by a placement
+# estimate until it is routed, so the flow runs two rounds, each on a fresh
 # extraction.
 set ::clock_tree_built 1
 load_design $results/$database.odb constraints/cre_func.sdc
@@ -18,13 +18,23 @@ set_dont_use $dont_use_cells
 source flow/fences.tcl
 source flow/fences_routed.tcl
 
-# New nets carry no parasitics until they are routed, so setup is repaired
-# to a small positive slack that covers their wire. The hold margin covers
-# the difference between this extraction and sign-off's.
+# New nets carry a placement estimate, not their routed wire, so setup is
+# repaired to a small positive slack that covers the difference. The hold
+# margin covers the difference between this extraction and sign-off's.
 set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
-# EXTRACTED PARASITICS
+# PARASITICS
+# Fill is taken out so that new cells find room, and put back at the end.
+# Every net first gets a placement estimate, and the SPEF then replaces it
+# on every net that the extraction holds. A net that the repair makes or
+# changes is estimated again from its placement. Without the estimate, a new
+# net had no wire at all: in r9 the last round put a sg13g2_buf_1 on a net
+# of 900 um (318 fF), and the path through it missed setup by 0.94 ns at
+# sign-off, while the round had judged it at +0.18 ns.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
 read_spef $results/$database.spef
 
 set channel [open $reports/${output}_before.txt w]
@@ -48,9 +58,6 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Fill is taken out so that new cells find room, and put back at the end.
-remove_fillers
-global_route -start_incremental
 # Sign-off's extraction read 4% more slew than this one on a long net
 # (r7: a sg13g2_nand2_1 driving 1,100 um, 2.604 ns for 2.507), so slew and
 # capacitance are repaired 10% inside their limits.
