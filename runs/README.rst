@@ -103,9 +103,20 @@ each run is in the file named in the first column.
      - 0
      - 61,899
      - 947,875
+   * - `r9_clean_run.rst`_
+     - 06663f5
+     - GDS from an empty build, whole sign-off (FAIL: setup after the last ECO round, one capacitance pin)
+     - -0.939
+     - -3.32
+     - +0.066
+     - 0
+     - 0
+     - 61,956
+     - 948,254
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r8_release.rst: r8_release.rst
+.. _r9_clean_run.rst: r9_clean_run.rst
 .. _r7_whole_run.rst: r7_whole_run.rst
 .. _r6_fenced_channels.rst: r6_fenced_channels.rst
 .. _r5_frozen_rtl.rst: r5_frozen_rtl.rst

@@ -1,4 +1,4 @@
-.PHONY: scan-shift x-check field-wire
+.PHONY: scan-shift x-check field-wire density-report antenna-report
 
 CHECKS := build/checks
 
@@ -25,3 +25,36 @@ FIELD_DATABASE ?= build/cre/5_route_global.odb
 
 field-wire:
 	FIELD_DATABASE=$(FIELD_DATABASE) openroad -no_init -no_splash -exit scripts/field_wire.tcl
+
+# KIT DECKS BEYOND SIGN-OFF
+# Two reports on the final GDS, each from one of the kit's KLayout decks.
+# They print what the deck finds and fail only when the deck cannot run or
+# leaves no result; they judge nothing.
+LAYOUT_GDS ?= build/cre/6_final.gds
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DECK_THREADS ?= 2
+
+# Density of each layer over the whole block, by the kit's density deck.
+density-report:
+	@mkdir -p $(CHECKS)
+	klayout -b -r $(KIT_DECKS)/density.drc -rd input=$(LAYOUT_GDS) -rd topcell=cre \
+		-rd report=$(CHECKS)/density.lyrdb -rd log=$(CHECKS)/density.log \
+		-rd threads=$(DECK_THREADS) > $(CHECKS)/density.out 2>&1
+	@grep -q 'Density %' $(CHECKS)/density.out
+	@grep 'Density %' $(CHECKS)/density.out | sed 's/.*) : //'
+
+# Antenna ratios with each layer's own connectivity. The kit's antenna deck
+# counts a net's diffusion as protection at every layer once any layer joins
+# it. This copy, made at run time, counts it only at the layers where it is
+# already joined, and so shows a gate whose driver joins it only through a
+# higher metal. The three edits must each match, or the rule fails.
+antenna-report:
+	@mkdir -p $(CHECKS)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" \
+		$(KIT_DECKS)/antenna.drc > $(CHECKS)/antenna_per_layer.drc
+	@test $$(diff $(KIT_DECKS)/antenna.drc $(CHECKS)/antenna_per_layer.drc | grep -c '^>') -eq 4
+	klayout -b -r $(CHECKS)/antenna_per_layer.drc -rd input=$(LAYOUT_GDS) -rd topcell=cre \
+		-rd report=$(CHECKS)/antenna.lyrdb -rd log=$(CHECKS)/antenna.log \
+		-rd threads=$(DECK_THREADS) > $(CHECKS)/antenna.out 2>&1
+	python3 scripts/antenna_report.py $(CHECKS)/antenna.lyrdb
