@@ -18,10 +18,14 @@ set_dont_use $dont_use_cells
 source flow/fences.tcl
 source flow/fences_routed.tcl
 
-# New nets carry a placement estimate, not their routed wire, so setup is
-# repaired to a small positive slack that covers the difference. The hold
-# margin covers the difference between this extraction and sign-off's.
-set eco_setup_margin 0.1
+# Setup is repaired to a positive slack that covers two differences. New
+# nets carry a placement estimate, not their routed wire. And sign-off's
+# extraction reads long nets behind weak drivers slower than this one: in
+# r10 a path through two sg13g2_buf_1 on nets of 106 and 206 fF read
+# +0.23 ns here and -0.12 ns at sign-off, 7% more delay on each stage (r8's
+# worst path, without such nets, differed by 18 ps). The hold margin covers
+# the difference between this extraction and sign-off's.
+set eco_setup_margin 0.35
 set eco_hold_margin 0.05
 
 # PARASITICS
