@@ -17,6 +17,20 @@ set cell_libs(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_libs(slow) $sram_dir/lib/${sram_master}_slow_1p08V_125C.lib
 set sram_libs(fast) $sram_dir/lib/${sram_master}_fast_1p32V_m55C.lib
 
+# RC CORNERS
+# Sign-off times the slow corner with the maximum RC and the fast corner with
+# the minimum, each about 11% from nominal ('signoff help timing'). The kit's
+# extraction rules hold the nominal corner only, so the flow's extractions
+# scale the capacitance, to ground and coupling, by these factors and keep
+# the extracted resistance. On r10's final database the worst path, from
+# u_input.in_data[30]_reg to u_input.config_sum[11]_reg, read +0.23 ns with
+# the nominal extraction and -0.23 ns with these factors, against -0.12 ns
+# at sign-off; each net's load on it came within 2% of sign-off's, where
+# the nominal extraction read them 9 to 11% low. Scaling the resistance by
+# 1.11 as well read -0.25 ns.
+set rc_cap_factor(slow) 1.11
+set rc_cap_factor(fast) 0.89
+
 # CELL USE
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_high {sg13g2_tiehi L_HI}
@@ -84,6 +98,29 @@ if {[info commands read_lef] ne ""} {
         load_libraries
         read_constraints $sdc
         source $platform_dir/setRC.tcl
+    }
+
+    # RC CORNERS
+    # Extract with the kit's rules, write the nominal SPEF, and one SPEF for
+    # each corner with its capacitance scaled (see rc_cap_factor). adjust_rc
+    # scales from the extracted values each time, not from the last scaling.
+    proc write_corner_spefs {prefix} {
+        global platform_dir corners rc_cap_factor
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $prefix.spef
+        foreach corner $corners {
+            set factor $rc_cap_factor($corner)
+            adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+            write_spef ${prefix}_$corner.spef
+        }
+    }
+
+    proc read_corner_spefs {prefix} {
+        global corners
+        foreach corner $corners {
+            read_spef -corner $corner ${prefix}_$corner.spef
+        }
     }
 
     # Fail unless check_setup finds nothing: no unconstrained endpoint, loop,

@@ -18,20 +18,20 @@ set_dont_use $dont_use_cells
 source flow/fences.tcl
 source flow/fences_routed.tcl
 
-# Setup is repaired to a positive slack that covers two differences. New
-# nets carry a placement estimate, not their routed wire. And sign-off's
-# extraction reads long nets behind weak drivers slower than this one: in
-# r10 a path through two sg13g2_buf_1 on nets of 106 and 206 fF read
-# +0.23 ns here and -0.12 ns at sign-off, 7% more delay on each stage (r8's
-# worst path, without such nets, differed by 18 ps). The hold margin covers
-# the difference between this extraction and sign-off's.
-set eco_setup_margin 0.35
+# New nets carry a placement estimate, not their routed wire, so setup is
+# repaired to a small positive slack that covers the difference. The
+# extraction is scaled to sign-off's RC corners (rc_cap_factor), so no
+# margin is needed for that: a margin of 0.35 ns on r10's database made the
+# first round insert 88 buffers, and one of their paths read -0.32 ns once
+# routed. The hold margin covers what remains between this extraction and
+# sign-off's.
+set eco_setup_margin 0.1
 set eco_hold_margin 0.05
 
 # PARASITICS
 # Fill is taken out so that new cells find room, and put back at the end.
-# Every net first gets a placement estimate, and the SPEF then replaces it
-# on every net that the extraction holds. A net that the repair makes or
+# Every net first gets a placement estimate, and each corner's SPEF then
+# replaces it on every net that the extraction holds. A net that the repair makes or
 # changes is estimated again from its placement. Without the estimate, a new
 # net had no wire at all: in r9 the last round put a sg13g2_buf_1 on a net
 # of 900 um (318 fF), and the path through it missed setup by 0.94 ns at
@@ -39,7 +39,7 @@ set eco_hold_margin 0.05
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
-read_spef $results/$database.spef
+read_corner_spefs $results/$database
 
 set channel [open $reports/${output}_before.txt w]
 puts $channel [format "setup_wns_slow_ns %.3f" [sta::worst_slack -corner slow -max]]

@@ -7,6 +7,5 @@ set database $::env(ECO_DATABASE)
 # on them (DRT-1010), so the ECO reads this SPEF in a session of its own.
 set ::clock_tree_built 1
 load_design $results/$database.odb constraints/cre_func.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/$database.spef
+# The nominal SPEF is the stage's target; the ECO reads the corner SPEFs.
+write_corner_spefs $results/$database

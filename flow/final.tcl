@@ -18,12 +18,10 @@ if {$mode eq "func"} {
 }
 
 # EXTRACTED TIMING
-# The extraction is written and read back, because extract_parasitics alone
-# annotates only one of the loaded corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/6_final_$mode.spef
-read_spef $results/6_final_$mode.spef
+# The extraction is written for each corner and read back, because
+# extract_parasitics alone annotates only one of the loaded corners.
+write_corner_spefs $results/6_final_$mode
+read_corner_spefs $results/6_final_$mode
 set channel [open $reports/6_final_$mode.txt w]
 puts $channel [format "setup_wns_slow_ns %.3f" [sta::worst_slack -corner slow -max]]
 puts $channel [format "setup_tns_slow_ns %.3f" [sta::total_negative_slack -corner slow -max]]

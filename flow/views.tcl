@@ -15,10 +15,13 @@ read_constraints $views/cre_func_model.sdc
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# The kit's extraction rules hold one process corner, so both corners'
-# SPEF carry the same resistance and capacitance.
+# The kit's extraction rules hold the nominal corner only. Each corner's SPEF
+# carries the capacitance scaled to that corner's RC, as the flow and
+# sign-off time it (rc_cap_factor in flow/common.tcl), and the extracted
+# resistance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+adjust_rc -res_factor 1.0 -cc_factor $rc_cap_factor($corner) -gndc_factor $rc_cap_factor($corner)
 write_spef $views/cre_$corner.spef
 read_spef $views/cre_$corner.spef
 

@@ -39,13 +39,12 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && ![$net isSpecial]} { set routed 1; break }
 }
 if {$routed} {
-    # Read back, because extract_parasitics alone annotates one corner only.
-    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid].spef]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+    # Written for each corner and read back, because extract_parasitics
+    # alone annotates one corner only.
+    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid]]
+    write_corner_spefs $spef
+    read_corner_spefs $spef
+    foreach name [glob $spef*.spef] { file delete $name }
 } else {
     estimate_parasitics -placement
 }
