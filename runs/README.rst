@@ -113,10 +113,31 @@ each run is in the file named in the first column.
      - 0
      - 61,956
      - 948,254
+   * - `r10_clean_run.rst`_
+     - 0a0c31b
+     - GDS from an empty build, whole sign-off (FAIL: setup at slow, sign-off's RC corner)
+     - -0.121
+     - -0.60
+     - +0.071
+     - 0
+     - 0
+     - 61,897
+     - 947,882
+   * - r11 (in `r10_clean_run.rst`_)
+     - 440ffcc
+     - stopped in detailed routing: its 0.35 ns ECO margin failed beside it on r10's database
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r8_release.rst: r8_release.rst
 .. _r9_clean_run.rst: r9_clean_run.rst
+.. _r10_clean_run.rst: r10_clean_run.rst
 .. _r7_whole_run.rst: r7_whole_run.rst
 .. _r6_fenced_channels.rst: r6_fenced_channels.rst
 .. _r5_frozen_rtl.rst: r5_frozen_rtl.rst
