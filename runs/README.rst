@@ -125,10 +125,10 @@ each run is in the file named in the first column.
      - 947,882
    * - r11 (in `r10_clean_run.rst`_)
      - 440ffcc
-     - stopped in detailed routing: its 0.35 ns ECO margin failed beside it on r10's database
-     - not run
-     - not run
-     - not run
+     - stopped in detailed routing: its 0.35 ns ECO margin failed beside it on r10's database (figures at global route)
+     - -0.727
+     - -22.93
+     - -0.072
      - 0
      - not run
      - not run
