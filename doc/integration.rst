@@ -56,9 +56,11 @@ How each view is made:
   included, would otherwise be counted into every arc, and the other corner
   would mix into the clock arcs.
 * The SPEF is extracted with the platform's ``rcx_patterns.rules`` in each
-  corner's session. The rules hold one process corner, so both files carry
-  the same resistance and capacitance and differ only in their date.
-  The corners differ in the cell views alone.
+  corner's session. The rules hold the nominal corner only, so the
+  capacitance, to ground and coupling, is scaled to the corner's RC as the
+  flow and sign-off time it: by 1.11 in ``cre_slow.spef`` (maximum RC) and
+  by 0.89 in ``cre_fast.spef`` (minimum RC). The resistance is the
+  extracted one in both.
 * The constraints are copied unchanged. Both source the sign-off command's
   sdc.tcl, which sets the port delays against the mean clock arrival at the
   block's registers. They are for timing the block alone, with its netlist
@@ -449,6 +451,9 @@ Open items
 * The block's IR drop share was measured with every TopMetal1 strap fed over
   its whole length. A chip grid on TopMetal2 with a given pitch has not been
   analysed with the block.
-* Both SPEF files come from the one process corner of the platform's
-  extraction rules, while sign-off times the slow corner with its maximum and
-  the fast corner with its minimum RC. The views do not carry that spread.
+* The corner SPEF files scale the nominal extraction's capacitance by 1.11
+  and 0.89, which is how the flow times sign-off's maximum and minimum RC
+  corners; their resistance is nominal. The kit's OpenRCX rules for the
+  maximum corner, which its LibreLane configuration leaves commented out,
+  read r10's worst path at -7.97 ns, against -0.12 ns at sign-off, and are
+  not used.

@@ -84,7 +84,9 @@ database gave each net on the failing path within 2% of sign-off's load,
 and the path read -0.23 ns, against sign-off's -0.12 ns; with the nominal
 extraction every load read 9 to 11% low. Scaling the resistance too read
 -0.25 ns, and restoring the LEF's via resistances, which the platform's
-setRC.tcl sets to a tenth, changed nothing. Since 425605d every extraction
+setRC.tcl sets to a tenth, changed nothing. The kit's OpenRCX rules for the
+maximum corner (``ihp-sg13g2.max.magic.rules``, commented out in its
+LibreLane configuration) read the path at -7.97 ns and are not used. Since 425605d every extraction
 of the flow writes a SPEF for each corner with the capacitance scaled by
 1.11 at slow and 0.89 at fast, and the ECO margin is 0.1 ns again. The next
 run, r12, is ``make signoff`` from an empty build of that commit.
