@@ -99,7 +99,14 @@ foreach inst [dict values $drivers] {
     incr upsized
 }
 utl::info FLW 81 "ECO: $upsized buffers and inverters upsized on nets over their limits"
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+# Setup is repaired by sizing, pin swaps, buffer removal and cloning, without
+# new buffering. In r12 the buffering move strung 36 sg13g2_buf_1 on a side
+# path of u_gain (rebuffer23017 to rebuffer23062); judged at +0.06 ns on
+# their placement estimate, the path read -1.02 ns once routed, and in the
+# second round the same move stopped on an incremental global route
+# (GRT-0703). The miss that the first round had to repair, a sg13g2_xnor2_1
+# driving 116 fF, needs a larger driver, not a buffer chain.
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 
 # LEGALIZATION

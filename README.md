@@ -135,6 +135,8 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
 | `make layout-picture`, `make congestion-picture` | the two pictures in runs/ |
 | `make cases` | regenerate tests/cases from the model |
 
-The release runs were made with `THREADS=8` and `ROUTE_THREADS=12`; a run
-repeats exactly only at the same thread counts. `build/` holds every
-generated database and report and is not committed.
+The release runs were made with `THREADS=8` and `ROUTE_THREADS=12`. The flow
+does not repeat bit for bit even at the same thread counts: r9 and r10, with
+the same sources for every stage before the ECO, differ from global placement
+on (runs/r10_clean_run.rst), so a clean run has to pass by its margins.
+`build/` holds every generated database and report and is not committed.
