@@ -65,7 +65,39 @@ foreach inst [$block getInsts] {
 # Sign-off's extraction read 4% more slew than this one on a long net
 # (r7: a sg13g2_nand2_1 driving 1,100 um, 2.604 ns for 2.507), so slew and
 # capacitance are repaired 10% inside their limits.
+# Antenna diodes are not loads. repair_design counts each diode on a net
+# against Liberty's fanout limit of 8, and sign-off does not. A net that
+# passes the limit only through its diodes is kept out of repair_design.
+# In r12, net19353 (the sg13g2_buf_4 fanout19386 in u_gain, 8 logic loads
+# and 3 diodes) got a sg13g2_buf_1, fanout23014, with 8 loads and 134 fF;
+# it added 0.73 ns to the critical path and set the first round's setup
+# repair at -0.314 ns. r9's failing path ran through such a buffer, six of
+# whose ten loads were diodes (fanout23183).
+set diode sg13g2_antennanp
+set fanout_limit 8
+set diode_only_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set logic 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] eq $diode} {
+            incr diodes
+        } else {
+            incr logic
+        }
+    }
+    if {$logic <= $fanout_limit && $logic + $diodes > $fanout_limit && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend diode_only_nets $net
+    }
+}
+utl::info FLW 83 "ECO: [llength $diode_only_nets] nets over the fanout limit only through antenna diodes kept out of repair_design"
 repair_design -slew_margin 10 -cap_margin 10
+foreach net $diode_only_nets {
+    $net setDoNotTouch 0
+}
 
 # DRIVERS OF NETS OVER THE FIELD
 # A net that crosses the macro field can take no buffer over the SRAMs, and
@@ -107,6 +139,43 @@ utl::info FLW 81 "ECO: $upsized buffers and inverters upsized on nets over their
 # (GRT-0703). The miss that the first round had to repair, a sg13g2_xnor2_1
 # driving 116 fF, needs a larger driver, not a buffer chain.
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+# WEAK DRIVERS ON LONG WIRES
+# Some cells have no larger size (sg13g2_xnor2_1, sg13g2_xor2_1), so sizing
+# cannot speed a stage where one drives a long wire. In r12 a sg13g2_xnor2_1
+# (_45526_) drove 116 fF over 500 um to u_gain.g_lane[1].product_high[21]_reg,
+# 1.18 ns with a 1.49 ns slew, and the endpoint stayed at -0.05 ns after
+# sizing. Each endpoint still under the setup margin is traced back to its
+# launch; every data-path output on it whose slew at slow exceeds weak_slew
+# gets one buffer beside its cell that takes over all its loads. Sizing
+# then fits the new buffers. At most one buffer goes on a net, and at most
+# weak_limit in a round.
+set weak_slew 0.6
+set weak_limit 20
+set weak_nets [dict create]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $eco_setup_margin -sort_by_slack] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_register_clock]} break
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew < $weak_slew} continue
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {[dict exists $weak_nets $net_name] || [dict size $weak_nets] >= $weak_limit} continue
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        set location [lmap v [$inst getLocation] {expr {double($v) / $dbu}}]
+        set number [dict size $weak_nets]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net -location $location \
+            -buffer_name eco_drive_$number -net_name eco_drive_net_$number
+        dict set weak_nets $net_name [format %.3f $slew]
+    }
+}
+utl::info FLW 84 "ECO: [dict size $weak_nets] weak drivers on long wires buffered: $weak_nets"
+if {[dict size $weak_nets] > 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+}
+
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0.0
 
 # LEGALIZATION
@@ -164,7 +233,6 @@ global_route -end_incremental -congestion_report_file $reports/${output}_congest
 set route_arguments [list -output_drc $reports/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_arguments
 
-set diode sg13g2_antennanp
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
     open_channel_fences
