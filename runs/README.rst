@@ -134,7 +134,19 @@ each run is in the file named in the first column.
      - not run
      - not run
 
+   * - `r12_clean_run.rst`_
+     - b5c2edc
+     - stopped in the second ECO round (GRT-0703); first round extracted
+     - -1.022
+     - -1.03
+     - +0.043
+     - 0
+     - not run
+     - not reached
+     - not reached
+
 .. _r1_first_placement.rst: r1_first_placement.rst
+.. _r12_clean_run.rst: r12_clean_run.rst
 .. _r8_release.rst: r8_release.rst
 .. _r9_clean_run.rst: r9_clean_run.rst
 .. _r10_clean_run.rst: r10_clean_run.rst

@@ -55,13 +55,46 @@ pin. make ended with exit status 2.
 ``signoff help closing`` describes the first of these: repair_timing can
 string dozens of rebuffer cells on a side path and then fail on it.
 
+Why the first round started at -0.314 ns
+----------------------------------------
+
+Replayed on r12's routed database in a session of its own, the round's
+slew, capacitance and fanout repair inserted ``fanout23014``, a
+``sg13g2_buf_1`` that took 8 of the 11 loads of net19353 (the
+``sg13g2_buf_4`` ``fanout19386`` in u_gain) and drove 134 fF in 0.73 ns on
+the critical path to ``u_gain.g_lane[1].product_low[21]_reg``. Three of
+the net's 11 loads are antenna diodes: repair_design counts them against
+the fanout limit of 8, and sign-off does not. r9's failing path ran through
+a buffer of the same kind, six of whose ten loads were diodes
+(runs/r9_clean_run.rst). On r12's database 12 nets pass the limit only
+through their diodes.
+
+Without new buffering, sizing left ``product_high[21]`` at -0.050 ns:
+its driver, a ``sg13g2_xnor2_1``, has no larger size in the library, and it
+drives 116 fF over 500 um.
+
 Fix
 ---
 
-Since 25aa04a the ECO's setup repair runs with ``-skip_buffering``:
-sizing, pin swaps, buffer removal and cloning, without new buffers. The
-slew and capacitance repair before it still buffers. The miss that the
-first round had to close is a small driver on 116 fF, which sizing
-reaches. The next run, r13, is ``make signoff`` from an empty build of
-25aa04a; the same ECO was run beside it on r12's routed database
-(exp13, below).
+Three changes to the ECO (25aa04a and d45c939):
+
+- setup repair runs with ``-skip_buffering``: sizing, pin swaps, buffer
+  removal and cloning, without the buffering move that built the chain and
+  stopped on GRT-0703;
+- a net that passes the fanout limit only through antenna diodes is marked
+  do-not-touch for the slew, capacitance and fanout repair, and released
+  after it;
+- after sizing, each endpoint still under the setup margin is traced back
+  to its launch, and every data-path output on it with a slew over 0.6 ns
+  at slow gets one ``sg13g2_buf_4`` beside its cell that takes over all its
+  loads (at most one a net, 20 a round); sizing then runs again.
+
+Replayed on r12's routed database up to the end of the first round's
+repair, this kept 12 nets out of repair_design, buffered one weak driver
+(the ``sg13g2_xnor2_1`` above, slew 1.49 ns), and ended at +0.142 ns on the
+round's estimate, against +0.059 ns with the chain. A first start of r13
+on 25aa04a, with the first change only, was stopped in its clock tree stage
+when the second cause was found. r13 is ``make signoff`` from an empty
+build of d45c939; the whole ECO, final stage and sign-off's parasitics,
+slack and electrical checks run beside it on r12's routed database
+(exp13).
