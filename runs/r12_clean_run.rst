@@ -98,3 +98,28 @@ when the second cause was found. r13 is ``make signoff`` from an empty
 build of d45c939; the whole ECO, final stage and sign-off's parasitics,
 slack and electrical checks run beside it on r12's routed database
 (exp13).
+
+exp13: the changed ECO on r12's routed database
+-----------------------------------------------
+
+``make gds THREADS=3 ROUTE_THREADS=3`` in a clone of d45c939 whose build
+held r12's databases up to the routed block (stage stamps unchanged, so
+only the ECO stages and after ran), then ``signoff run signoff/cre.toml
+--only parasitics,slack,electrical -j 3``:
+
+=========================  ========  ========  =========  ==========================================
+stage                      WNS (ns)  TNS (ns)  hold (ns)  other
+=========================  ========  ========  =========  ==========================================
+ECO round 1                                               12 nets kept out of repair_design, 1 weak
+                                                          driver buffered, 126 hold buffers;
+                                                          189 new cells, 407 nets rerouted,
+                                                          0 router violations
+ECO round 1, extracted     +0.147    0         +0.042     0 slew, 0 capacitance pins
+ECO round 2                                               1 hold buffer, 2 nets rerouted
+sign-off (three checks)    +0.452    0         +0.083     electrical, parasitics and slack pass
+=========================  ========  ========  =========  ==========================================
+
+Sign-off's worst setup path at slow runs from ``u_recon.push_first_reg`` to
+``u_recon.cell_entry[1][23]_reg``; its worst hold path at fast from
+``u_input.stage_weight_fine[5]_reg`` to ``u_log2_fine_1.log_out[9]_reg/SCD``.
+The other sign-off checks were not run on exp13.
