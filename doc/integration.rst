@@ -453,7 +453,11 @@ Open items
   analysed with the block.
 * The corner SPEF files scale the nominal extraction's capacitance by 1.11
   and 0.89, which is how the flow times sign-off's maximum and minimum RC
-  corners; their resistance is nominal. The kit's OpenRCX rules for the
+  corners; their resistance is nominal. The factors were fitted to
+  sign-off's loads on r10's worst path (within 2%); sign-off's own corner
+  check states 1.12 and 0.88 (r13). The views thus read about 1% less
+  capacitance than sign-off at slow and 1% more at fast, on the optimistic
+  side of setup and of hold. The kit's OpenRCX rules for the
   maximum corner, which its LibreLane configuration leaves commented out,
   read r10's worst path at -7.97 ns, against -0.12 ns at sign-off, and are
   not used.

@@ -145,7 +145,19 @@ each run is in the file named in the first column.
      - not reached
      - not reached
 
+   * - `r13_clean_run.rst`_
+     - d45c939
+     - GDS from an empty build, whole sign-off: SIGNOFF PASS (release 1.0.1)
+     - +0.313
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 61,897
+     - 948,068
+
 .. _r1_first_placement.rst: r1_first_placement.rst
+.. _r13_clean_run.rst: r13_clean_run.rst
 .. _r12_clean_run.rst: r12_clean_run.rst
 .. _r8_release.rst: r8_release.rst
 .. _r9_clean_run.rst: r9_clean_run.rst
@@ -166,6 +178,6 @@ The layout picture ``cre_layout.png`` is drawn by ``make layout-picture``
 picture ``cre_congestion.png`` by ``make congestion-picture``
 (scripts/congestion_picture.py) from the global-route database. Each caption
 names the run and database it comes from. ``signoff.csv`` holds the figures
-of the last whole sign-off run (r8), written by ``signoff run signoff/cre.toml
+of the last whole sign-off run (r13), written by ``signoff run signoff/cre.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``); the record check
 compares later runs with it.

@@ -2,16 +2,16 @@ name,figure,value
 cre,bench_center_latency,22
 cre,bench_cycles,777107
 cre,bench_pixels_per_kcycle,2000
-cre,cell_area_um2,947875
+cre,cell_area_um2,948068
 cre,core_area_um2,4.05714e+06
 cre,die_area_um2,4.14648e+06
-cre,excepted_endpoints,1626
+cre,excepted_endpoints,1636
 cre,exceptions,7
-cre,hold_slack_ns,0.06637
+cre,hold_slack_ns,0.080884
 cre,max_delays_ns,8.33
 cre,period_ns,8.33
-cre,power_mw,82.7961
-cre,setup_slack_ns,0.116859
+cre,power_mw,82.7894
+cre,setup_slack_ns,0.313468
 cre,synth_cells,47255
-cre,timed_endpoints,33877
-cre,wire_length_um,3.50306e+06
+cre,timed_endpoints,33882
+cre,wire_length_um,3.49979e+06

@@ -29,7 +29,8 @@ field-wire:
 # KIT DECKS BEYOND SIGN-OFF
 # Two reports on the final GDS, each from one of the kit's KLayout decks.
 # They print what the deck finds and fail only when the deck cannot run or
-# leaves no result; they judge nothing.
+# leaves no result; they judge nothing. A deck resolves a relative report
+# path against the layout's folder, so both get absolute ones.
 LAYOUT_GDS ?= build/cre/6_final.gds
 KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DECK_THREADS ?= 2
@@ -38,7 +39,7 @@ DECK_THREADS ?= 2
 density-report:
 	@mkdir -p $(CHECKS)
 	klayout -b -r $(KIT_DECKS)/density.drc -rd input=$(LAYOUT_GDS) -rd topcell=cre \
-		-rd report=$(CHECKS)/density.lyrdb -rd log=$(CHECKS)/density.log \
+		-rd report=$(abspath $(CHECKS))/density.lyrdb -rd log=$(abspath $(CHECKS))/density.log \
 		-rd threads=$(DECK_THREADS) > $(CHECKS)/density.out 2>&1
 	@grep -q 'Density %' $(CHECKS)/density.out
 	@grep 'Density %' $(CHECKS)/density.out | sed 's/.*) : //'
@@ -55,6 +56,6 @@ antenna-report:
 		$(KIT_DECKS)/antenna.drc > $(CHECKS)/antenna_per_layer.drc
 	@test $$(diff $(KIT_DECKS)/antenna.drc $(CHECKS)/antenna_per_layer.drc | grep -c '^>') -eq 4
 	klayout -b -r $(CHECKS)/antenna_per_layer.drc -rd input=$(LAYOUT_GDS) -rd topcell=cre \
-		-rd report=$(CHECKS)/antenna.lyrdb -rd log=$(CHECKS)/antenna.log \
+		-rd report=$(abspath $(CHECKS))/antenna.lyrdb -rd log=$(abspath $(CHECKS))/antenna.log \
 		-rd threads=$(DECK_THREADS) > $(CHECKS)/antenna.out 2>&1
 	python3 scripts/antenna_report.py $(CHECKS)/antenna.lyrdb

@@ -10,49 +10,52 @@ six line stores and two ping-pong statistics banks.
 
 ![Block layout](runs/cre_layout.png)
 
-Release 1.0 passes sign-off. Its whole sign-off run (r8, on commit 31e1ab0)
-gives **SIGNOFF PASS** at level `cre`, and so do the sign-off's release bars
-(`signoff run signoff/cre.toml --release`). The own checks pass on the final
-views: scan shift through every chain, the X check, the clock report with
-the SRAM leads, and the floorplan and fence check. Release 1.0 is tagged
-`v1.0`. Its flow, constraints and configuration are those of 31e1ab0, and
-the later commits up to the tag add records and documents only.
+Release 1.0.1 is signed off. Its sign-off run, r13, is one `make signoff`
+from an empty build of commit d45c939: the flow from RTL to GDS, the own
+checks and the whole sign-off run in one piece. It gives **SIGNOFF PASS** at
+level `cre`, and the own checks pass on the final views: scan shift through
+every chain, the X check, the clock report with the SRAM leads, and the
+floorplan and fence check. Global routing reached detailed routing with no
+overflow. The record is runs/r13_clean_run.rst. The commits after d45c939
+add records, documents and an absolute report path for the kit-deck reports
+(`make density-report`, `make antenna-report`); the flow, constraints and
+configuration are those of d45c939. The items under "What is open" are
+limits of the hand-off.
 
-The release database was built in steps over several commits, each stage
-redone where its sources changed, rather than by one `make signoff` from an
-empty build. By the project's rule the block counts as signed off only when
-such a run repeats this result, and that run has not been made. The other
-items under "What is open" are limits of the hand-off.
+Release 1.0 (r8, commit 31e1ab0, tag `v1.0`) also passed, but its database
+was built in steps over several commits. Four later runs from an empty
+build failed before r13, each for a cause in the ECO stage (runs/README.rst).
 
 ## Targets
 
-Figures come from the whole sign-off run r8, `make signoff` with `SIGNOFF_FLAGS=--record` on commit 31e1ab0, the release run (runs/r8_release.rst,
-runs/signoff.csv) unless a row names another source. The testbench figures
-are from the same run.
+Figures come from r13, `make signoff` with `SIGNOFF_FLAGS=--record` on
+commit d45c939 (runs/r13_clean_run.rst, runs/signoff.csv) unless a row
+names another source. The testbench figures are from the same run.
 
 | target | specification | measured |
 |---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns | 8.33 ns, WNS >= 0 | +0.117 ns, TNS 0; typical +1.98, fast +2.23 |
-| hold at every corner, 50 ps | >= 0 | slow +0.199, typical +0.127, fast +0.066 ns |
-| scan shift mode, 25 MHz | timed | setup +0.761 ns at slow (reset recovery), hold +0.066 ns at fast |
-| slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in both modes |
-| clock slew at typical | <= 150 ps | 74 ps |
-| clock insertion delay and skew (own clock report) | plan: 1.6 ns and 0.25 ns at slow | mean 2.15 ns, skew 0.85 ns at slow with the sum registers' planned 0.35 ns; 0.97 ns and 0.36 ns at fast (not met) |
-| SRAM clock ahead of its capture registers | >= 0.05 ns at every corner (own rule) | 0.76 to 0.88 ns at slow, 0.32 to 0.38 ns at fast |
-| port register skew | <= 0.5 ns | 0.485 ns at slow, 0.194 ns at fast |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns | 8.33 ns, WNS >= 0 | +0.313 ns, TNS 0; typical +1.966, fast +2.225 |
+| hold at every corner, 50 ps | >= 0 | slow +0.208, typical +0.136, fast +0.081 ns |
+| scan shift mode, 25 MHz | timed | setup +0.762 ns at slow, hold +0.081 ns at fast |
+| slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in both modes (sign-off counts antenna diodes as capacitance, not as fanout) |
+| clock slew at typical | <= 150 ps | 74.8 ps (worst at `u_stats.luma[15]_reg/CLK`) |
+| clock insertion delay and skew (own clock report) | plan: 1.6 ns and 0.25 ns at slow | mean 2.20 ns, skew 0.86 ns at slow with the sum registers' planned 0.35 ns; 0.97 ns and 0.37 ns at fast (not met) |
+| SRAM clock ahead of its capture registers | >= 0.05 ns at every corner (own rule) | 0.76 to 0.89 ns at slow, 0.33 to 0.38 ns at fast |
+| port register skew | <= 0.5 ns | sign-off: 0.467 ns at slow, 0.284 ns at typical, 0.189 ns at fast over 92 port registers; own clock report 0.346 ns at slow over 62 |
 | throughput | 2000 pixels per 1000 input-beat cycles | 2000 (bench `workload`) |
 | centre-to-output latency | <= 24 cycles | 22 (bench `workload`) |
 | outline | width = 1.6 x height, 46% start utilization | 2575.68 x 1609.86 um (1.600), 46.07% |
-| final utilization | | 53.0% |
-| global route | no overflow before detailed routing | 0 (r7 and r8, global route on fbcacba; runs/cre_congestion.png) |
-| signal wire over the SRAMs | none needed | 5,018 um routed in 16 nets, all on Metal5 (r5: 90,706 um) |
-| static IR drop per rail | <= 2% | 0.12% VDD, 0.08% VSS, fed over all TopMetal1 pins, so the block's share only |
+| final utilization | | 53.0%: 948,068 um2 of cells and 1,200,819 um2 of SRAMs in a core of 4,057,140 um2 |
+| global route | no overflow before detailed routing | 0 congested edges, 0 overflow (runs/cre_congestion.png) |
+| signal wire over the SRAMs | none needed | 4,860 um routed in 15 nets, all on Metal5 (r5: 90,706 um) |
+| static IR drop per rail | <= 2% | 0.12% VDD, 0.11% VSS, fed over all TopMetal1 pins, so the block's share only |
 | signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, none on TopMetal1 or TopMetal2 |
-| routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; DRC 0 markers (862 rules, density not checked); LVS clean |
+| routing, DRC, LVS | clean | 0 router violations; DRC 0 markers (862 KLayout rules; sign-off does not check density); LVS clean (SRAMs as black boxes) |
 | SRAMs | eight 512x64 | eight RM_IHPSG13_1P_512x64_c2_bm_bist, 1,200,819 um2 |
-| cells | about 32,000 (estimate) | 47,263 synthesized, 61,899 placed (runs/cells.rst) |
+| cells | about 32,000 (estimate) | 47,255 synthesized, 61,897 placed (runs/cells.rst); 948,068 um2 of cells after routing |
 | scan | full scan, 8 chains | 8 chains of 741 to 743 flops, shifted end to end on the final netlist |
 | power | | 82.8 mW on the workload at typical |
+| layer density (kit deck, `make density-report`) | kit minimums | not met without fill: Activ 30.8% (35), Metal1 25.4%, Metal2 15.7%, Metal3 18.5%, Metal4 17.6%, Metal5 5.3% (35), TopMetal1 11.5%, TopMetal2 0% (25); fill is left to the chip |
 
 ## What is closed and what is open
 
@@ -80,8 +83,12 @@ Closed:
   registers.
 - A `sg13g2_antennanp` diode beside the first gate of every signal input.
 - Flow from RTL to GDS by make, one database per stage, redone only when its
-  sources' content changes, with a two-round ECO on the extracted routed
-  block; `make signoff` runs it, the own checks and the whole sign-off.
+  sources' content changes, with a two-round ECO on the routed block
+  extracted at sign-off's RC spread: slew, capacitance and fanout repair
+  (antenna diodes not counted as fanout), setup repair by sizing, a buffer
+  after each weak driver on a long wire of a failing path, and hold repair;
+  `make signoff` runs it, the own checks and the whole sign-off from an empty
+  build.
 - Hand-off views by `make views`: GDS, LEF abstract, Liberty at slow and
   fast, netlists, SPEF and SDC, read back into a one-instance top by
   `make views-check`.
@@ -90,32 +97,41 @@ Closed:
   leads; each fails on its planted fault.
 
 Open:
-- The release database was built in steps over several commits, each stage
-  redone only where its sources changed (runs/r8_release.rst). `make signoff`
-  from an empty build of the release commit in one piece has not been run.
-  Detailed routing ran at twelve routing threads and the ECO rounds at
-  eight, so a run at one fixed count will not repeat the database exactly.
 - The clock tree misses the plan's aims of 1.6 ns insertion delay and 0.25 ns
-  skew at slow (2.15 ns and 0.85 ns with the planned offset of the sum
-  registers). The port register skew is 0.48 ns at slow, 20 ps under its
-  limit.
+  skew at slow (2.20 ns and 0.86 ns with the planned offset of the sum
+  registers). The port register skew is 0.467 ns at slow, 33 ps under its
+  limit of 0.5 ns.
 - A BIST request sampled one cycle after the first beat of a frame starts
   BIST beside the frame, because the engine's idle flag is registered.
   doc/interface.rst forbids the request in that cycle and states the
   simulated outcome. A fix needs an RTL change after the freeze, and none
   has been made.
-- Metal density was not checked: the block carries no fill, which is left to
-  the chip (doc/integration.rst).
+- The block carries no metal or active fill, and every layer but GatPoly is
+  under the kit's minimum density (table above); fill is left to the chip
+  (doc/integration.rst).
+- The abstract LEF carries no antenna figures on its pins; the block puts a
+  diode beside the first gate of each signal input instead
+  (doc/integration.rst). The kit's antenna deck with per-layer connectivity
+  (`make antenna-report`) finds no gate over its limit in r13's GDS.
 - The IR figure is fed over all TopMetal1 pins, so it is the block's own
   share only. No chip grid has been analysed with the block.
-- The hand-off SPEF is one nominal RC corner, the Liberty views carry no
-  derates and there is no timing model of the shift mode
+- The flow scales its extracted capacitance by 1.11 at slow and 0.89 at fast;
+  sign-off states 1.12 and 0.88 for its RC corners. The hand-off SPEFs carry
+  the flow's factors and nominal resistance, the Liberty views carry no
+  derates, and there is no timing model of the shift mode
   (doc/integration.rst).
-- 16 routed nets still cross an SRAM on Metal5 (5,018 um), among them one
+- 15 routed nets still cross an SRAM on Metal5 (4,860 um), among them one
   clock net (`clknet_leaf_1_clk`).
-- The design synthesizes to 47,263 cells against the estimate of 32,000.
+- The flow's own electrical report counts antenna diodes as fanout, and lists
+  12 nets over the limit of 8 that carry 8 logic loads or fewer; sign-off
+  counts diodes as capacitance only and passes them. The ECO keeps these nets
+  out of its fanout repair.
+- The design synthesizes to 47,255 cells against the estimate of 32,000.
 - Seven mutants survive above the bars; doc/verification.rst gives the runs
   behind each reason.
+- The flow does not repeat bit for bit: runs from the same sources at the
+  same thread counts differ from global placement on, so each run is judged
+  by its own sign-off.
 
 ## Use
 
@@ -135,8 +151,10 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
 | `make layout-picture`, `make congestion-picture` | the two pictures in runs/ |
 | `make cases` | regenerate tests/cases from the model |
 
-The release runs were made with `THREADS=8` and `ROUTE_THREADS=12`. The flow
-does not repeat bit for bit even at the same thread counts: r9 and r10, with
-the same sources for every stage before the ECO, differ from global placement
-on (runs/r10_clean_run.rst), so a clean run has to pass by its margins.
+The release run was made with `make signoff THREADS=8 ROUTE_THREADS=12
+SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` and took 82 minutes to the GDS.
+The flow does not repeat bit for bit even at the same thread counts: r9
+and r10, with the same sources for every stage before the ECO, differ from
+global placement on (runs/r10_clean_run.rst), so a clean run has to pass by
+its margins.
 `build/` holds every generated database and report and is not committed.
