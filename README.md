@@ -19,8 +19,9 @@ floorplan and fence check. Global routing reached detailed routing with no
 overflow. The record is runs/r13_clean_run.rst. The commits after d45c939
 add records, documents and an absolute report path for the kit-deck reports
 (`make density-report`, `make antenna-report`); the flow, constraints and
-configuration are those of d45c939. The items under "What is open" are
-limits of the hand-off.
+configuration are those of d45c939. Sign-off's release bars
+(`signoff run signoff/cre.toml --release`) were not run on r13; they passed
+on release 1.0. The items under "What is open" are limits of the hand-off.
 
 Release 1.0 (r8, commit 31e1ab0, tag `v1.0`) also passed, but its database
 was built in steps over several commits. Four later runs from an empty
