@@ -24,8 +24,9 @@ configuration are those of d45c939. Sign-off's release bars
 on release 1.0. The items under "What is open" are limits of the hand-off.
 
 Release 1.0 (r8, commit 31e1ab0, tag `v1.0`) also passed, but its database
-was built in steps over several commits. Four later runs from an empty
-build failed before r13, each for a cause in the ECO stage (runs/README.rst).
+was built in steps over several commits. Of the four runs from an empty
+build before r13, two failed sign-off and two were stopped, each for a cause
+in the ECO stage (runs/README.rst). Release 1.0.1 is tagged `v1.0.1`.
 
 ## Targets
 
