@@ -100,7 +100,16 @@ proc pin_channel {pin} {
     return ""
 }
 
-set pending [array names owner]
+# The keys of owner are odb handles, whose text is an address that changes
+# from one process to the next. Lists of them are put in name order, because
+# the legalizer takes a fence's cells in the order in which they joined its
+# group, and two runs otherwise legalize the channels differently.
+proc name_order {insts} {
+    set named [lmap inst $insts {list [$inst getName] $inst}]
+    return [lmap pair [lsort -index 0 $named] {lindex $pair 1}]
+}
+
+set pending [name_order [array names owner]]
 while {[llength $pending]} {
     set inst [lindex $pending end]
     set pending [lrange $pending 0 end-1]
@@ -131,7 +140,7 @@ foreach box $channels channel [lsearch -all $channels *] {
     odb::dbBox_create $region {*}$box
     set channel_group($channel) [odb::dbGroup_create $region channel_$channel]
 }
-foreach inst [array names owner] {
+foreach inst [name_order [array names owner]] {
     $channel_group($owner($inst)) addInst $inst
 }
 foreach channel [lsort -integer [array names channel_group]] {
@@ -146,7 +155,7 @@ set core_bottom [$core yMin]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_clearance [expr {round(($macro_halo + 1.0) * $units)}]
 set fixed_cells {}
-foreach inst [array names owner] {
+foreach inst [name_order [array names owner]] {
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
     set pin ""
