@@ -5,7 +5,7 @@ SIGNOFF_FLAGS ?=
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all test ci model-test cases bench early check-floorplan signoff clean views
+.PHONY: all test ci model-test cases bench early check-floorplan signoff clean views stage-digests
 
 all: place
 
@@ -55,6 +55,16 @@ signoff: final gds
 		bash -c "$$command" || { echo "FAILED: $$command"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# STAGE DIGESTS
+# Each stage database of build/cre is dumped by content in sorted order, with
+# one digest a section. DIGESTS_REFERENCE names a recorded table to compare
+# with, stage by stage in build order.
+DIGESTS_REFERENCE ?=
+
+stage-digests:
+	python3 scripts/stage_digests.py build/cre build/digests/stage_digests.txt --jobs $(THREADS) \
+		$(if $(DIGESTS_REFERENCE),--compare $(DIGESTS_REFERENCE))
 
 clean:
 	rm -rf build/cre build/signoff
