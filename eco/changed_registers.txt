@@ -1,0 +1,1 @@
+u_frame_ctrl.engine_idle
