@@ -18,10 +18,9 @@ opt_clean
 select -set keep i:* o:* %u t:$*dff* %x:+[Q] w:* %i %u c:* t:$* %d %x w:* %i %u
 rename -hide w:* @keep %d
 
-# Induction proves an unchanged register in well under a second, but leaves a
-# changed one undecided rather than failed, because its base case with an
-# unknown start state is never refuted. Every partition that it leaves open
-# goes on to PDR, which refutes a changed register with a counterexample.
+# Induction proves an unchanged register in well under a second, but ends
+# undecided, not failed, on a changed one. Every partition that it leaves
+# open goes on to PDR, which refutes a changed register with a counterexample.
 [strategy sat]
 use sat
 depth 2
