@@ -143,7 +143,8 @@ beat in the first accepted cycle                                     accepted as
 ``bist_start`` in the first accepted cycle                           a request, handled as any other
 ``bist_start`` during a frame or flush                               the request is held; the frame and its flush complete; BIST starts when the engine is idle
 ``bist_start`` with the first beat of a frame                        the start of frame is refused as while BIST is requested (below), and BIST runs
-``bist_start`` one cycle after the first beat of a frame             BIST starts at once, beside the frame (see BIST); the host must not request BIST in this cycle
+``bist_start`` with the first beat of a configuration line           the line is refused as while BIST is requested (below): it is discarded with an error event and commits nothing, and BIST runs
+``bist_start`` one cycle after the first beat of a frame             release 1.1: held as during a frame. Releases 1.0 and 1.0.1: BIST starts at once, beside the frame (see BIST), and the host must not request BIST in this cycle
 ``bist_start`` two or more cycles after the first beat of a frame    held as during a frame
 ``bist_start`` while idle                                            BIST starts within 4 cycles
 ``bist_start`` in a configuration line begun before it               the line is committed if valid, because the rule is applied at its first beat
@@ -195,15 +196,20 @@ the engine is idle and then runs March C- on all eight SRAMs. When it ends ``bis
 request, and ``bist_fail[i]`` is 1 if SRAM ``i`` read a wrong value. Both
 banks are not valid after BIST, so the next frame uses the neutral statistics.
 
-The engine's idle state is registered, so it still reads idle in the cycle
-after the first beat of a frame. A request sampled in that cycle starts BIST
-at once, beside the frame, and the host must not make one there. If it does,
-the frame is taken without an error event, the lines that arrive while BIST
-runs are not stored, and the line SRAMs see their functional enables while
-``A_BIST_EN`` changes, which their datasheet forbids. With the simulation
-model of the SRAMs the outcome is as follows. The frame uses the neutral
-statistics, and its rows whose window holds a line that arrived before
-``bist_done`` rose are not specified (rows 0 to 40 at a width of 256). Its
-statistics count as valid but are not specified, so the next frame's output is
-not specified either, and the frame after that is normal. ``bist_fail`` stays
-0.
+In release 1.1 an accepted start of frame clears the engine's idle state at
+once, so a request sampled one cycle after the first beat of a frame finds the
+engine busy and is held as during a frame. The frame and its flush complete,
+BIST runs after them, and the frame after BIST uses the neutral statistics.
+
+In releases 1.0 and 1.0.1 the engine's idle state is registered, so it still
+reads idle in the cycle after the first beat of a frame. A request sampled in
+that cycle starts BIST at once, beside the frame, and the host must not make
+one there. If it does, the frame is taken without an error event, the lines
+that arrive while BIST runs are not stored, and the line SRAMs see their
+functional enables while ``A_BIST_EN`` changes, which their datasheet forbids.
+With the simulation model of the SRAMs the outcome is as follows. The frame
+uses the neutral statistics, and its rows whose window holds a line that
+arrived before ``bist_done`` rose are not specified (rows 0 to 40 at a width
+of 256). Its statistics count as valid but are not specified, so the next
+frame's output is not specified either, and the frame after that is normal.
+``bist_fail`` stays 0.
