@@ -147,3 +147,69 @@ Findings
        length and a matching check word.
      - ``reset`` and ``errors`` (a pixel line that starts with the key after a
        reset in mid-frame)
+
+Review of the release 1.1 change
+--------------------------------
+
+The plan for release 1.1, a repeatable flow and a functional ECO that holds
+a BIST request one cycle after a frame's first beat, was read against the
+requirements, the released design and the sign-off tool's documentation.
+Five faults were found and the plan was changed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - A stuck bit written once into an SRAM model's array is overwritten by
+       March C-'s first element (up w0) before any read, so ``bist_fail``
+       stays 0. The gate-level netlists have no RTL hierarchy to reach into.
+     - The fault is held by a bench module bound to the SRAM macro, which
+       every netlist keeps, for the SRAM chosen by a plusarg, and released
+       before any frame is checked.
+     - ``make bist-fault``: one stuck bit in each of the eight SRAMs, at RTL
+       and on the synthesized and final netlists, with the frozen and the
+       patched bench
+   * - E2
+     - high
+     - A new cone for the changed register leaves the old input gates dead.
+       Sweeping them removes start cells, which the ``[frozen]`` placement
+       check fails, and their generated names change between rebuilds, so no
+       ``except`` list can hold them.
+     - No start cell is removed. A new gate goes between the old logic and
+       the register's input, and the goal ``cells_removed`` is 0.
+     - ``signoff run signoff/cre_eco.toml``: ``frozen`` with the goals
+       ``cells_removed`` and ``cells_moved`` at 0
+   * - E3
+     - medium
+     - A bound on rerouted nets that counts only the touched nets is
+       exceeded, since the router also moves neighbouring nets and clock
+       trunks, and each antenna round routes again.
+     - The bound carries an allowance for the router's ripple, derived in
+       the ECO note and judged on sign-off's figure.
+     - ``signoff run signoff/cre_eco.toml``: goals on ``cells_added`` and
+       ``nets_rerouted``
+   * - E4
+     - medium
+     - The RC factors live in the flow's common settings, which every
+       stage's stamp includes, so changing them there rebuilds and changes
+       the base, and the frozen start is lost.
+     - The ECO sets its own factors (1.12 and 0.88) in its own scripts and
+       writes its views into its own folder. The frozen flow is unchanged.
+     - ``make eco-final`` and ``make eco-views`` (build/eco), with the base's
+       stamps unchanged in the same build
+   * - E5
+     - high
+     - With a flow that does not repeat, the ECO's frozen start is a fresh
+       implementation rather than the released block, and each attempt
+       passes only by its margins.
+     - Repeatability comes first. The flow fix makes the base a new release
+       of the same RTL, and each stage's digest is kept in runs/.
+     - r14 (two runs of one commit to global route, equal at every stage) and
+       ``make stage-digests`` against the released table
