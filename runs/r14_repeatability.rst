@@ -76,6 +76,31 @@ Both read WNS -0.727 ns and TNS -23.40 ns at global route, with no overflow.
 The table of every digest is ``r14_stage_digests.txt``. Each run took 33
 minutes to global route on the shared machine.
 
+Endpoint counts
+---------------
+
+``signoff run signoff/cre.toml --early`` on each stage database of r13 and
+run a gave the same counts for both, and shows where they move:
+
+==============================  ===============  ==================
+stage                           timed endpoints  excepted endpoints
+==============================  ===============  ==================
+3_place_global to 4_cts         33,874           1,620
+5_route_global                  33,876           1,624
+5_route                         33,882           1,636
+==============================  ===============  ==================
+
+Sign-off counts the input pin of each antenna diode on a timed net as an
+endpoint. Global route adds the 48 input diodes, among them
+``input_diode_rst_n``, and detailed routing adds the diodes of its antenna
+rounds, six of which (``ANTENNA_32`` and ``ANTENNA_51`` to ``ANTENNA_55`` in
+r13) sit on reset nets of the shift mode, where the bound on ``rst_n``
+covers them (807 to 814 endpoints in the audit of that mode). The counts
+therefore follow the number of diodes that antenna repair places on nets
+reached from ``rst_n``, and the rebuild of 4cf1816, whose routing differed
+from the placement on and took three antenna rounds, placed more of them.
+Once the placement repeats, the diodes and the counts repeat with it.
+
 Not covered
 -----------
 
