@@ -4,8 +4,8 @@ r14: two runs of one commit to global route
 Release 1.0.1 was signed off on one run, r13. A second ``make signoff`` of
 4cf1816 from an empty build, with the README's command and thread counts,
 passed every design check but failed the record check
-(``excepted_endpoints: 1626, recorded as 1636``, and 33,882 timed endpoints
-against r13's 33,877), and its global route had r13's WNS (-0.727 ns) with
+(``excepted_endpoints: 1626, recorded as 1636``, and 33,877 timed endpoints
+against r13's 33,882), and its global route had r13's WNS (-0.727 ns) with
 another TNS. So the flow did not repeat at a fixed thread count, and the
 release could not be rebuilt from its own commit.
 
@@ -87,7 +87,7 @@ stage                           timed endpoints  excepted endpoints
 ==============================  ===============  ==================
 3_place_global to 4_cts         33,874           1,620
 5_route_global                  33,876           1,624
-5_route                         33,882           1,636
+5_route and 5_eco_1 (r13)       33,882           1,636
 ==============================  ===============  ==================
 
 Sign-off counts the input pin of each antenna diode on a timed net as an
@@ -97,8 +97,10 @@ rounds, six of which (``ANTENNA_32`` and ``ANTENNA_51`` to ``ANTENNA_55`` in
 r13) sit on reset nets of the shift mode, where the bound on ``rst_n``
 covers them (807 to 814 endpoints in the audit of that mode). The counts
 therefore follow the number of diodes that antenna repair places on nets
-reached from ``rst_n``, and the rebuild of 4cf1816, whose routing differed
-from the placement on and took three antenna rounds, placed more of them.
+reached from ``rst_n``. r13's whole run recorded the same 33,882 and 1,636.
+The rebuild of 4cf1816, whose routing differed from the placement on and
+took three antenna rounds, counted 33,877 and 1,626, so its antenna repair
+left fewer diodes on those nets.
 Once the placement repeats, the diodes and the counts repeat with it.
 
 Not covered

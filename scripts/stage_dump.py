@@ -63,37 +63,15 @@ def guide_lines():
 
 
 # ROUTED WIRES
-# The wire of a net is decoded in its stored order: two runs that route a net
-# alike but store its paths in another order count as different.
+# A wire is taken as its stored opcodes and data, in stored order, so two runs
+# that route a net alike but store its paths in another order count as
+# different. Layers and vias stand as their ids, which the kit fixes.
 def wire_lines():
-    decoder = odb.dbWireDecoder()
     for net in block.getNets():
         wire = net.getWire()
         if wire is None:
             continue
-        items = []
-        decoder.begin(wire)
-        while True:
-            opcode = decoder.next()
-            if opcode == odb.dbWireDecoder.END_DECODE:
-                break
-            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                          odb.dbWireDecoder.VWIRE):
-                items.append(f"P:{decoder.getLayer().getName()}:{decoder.getWireType()}")
-            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-                items.append("p:" + ",".join(str(value) for value in decoder.getPoint()))
-            elif opcode == odb.dbWireDecoder.VIA:
-                items.append("v:" + decoder.getVia().getName())
-            elif opcode == odb.dbWireDecoder.TECH_VIA:
-                items.append("t:" + decoder.getTechVia().getName())
-            elif opcode == odb.dbWireDecoder.RECT:
-                items.append("r:" + ",".join(str(value) for value in decoder.getRect()))
-            elif opcode == odb.dbWireDecoder.ITERM:
-                items.append("i:" + decoder.getITerm().getMTerm().getName())
-            elif opcode == odb.dbWireDecoder.BTERM:
-                items.append("b:" + decoder.getBTerm().getName())
-            elif opcode == odb.dbWireDecoder.RULE:
-                items.append("n:" + decoder.getRule().getName())
+        items = [f"{wire.getOpcode(index)}:{wire.getData(index)}" for index in range(wire.count())]
         yield " ".join([net.getName()] + items)
 
 
