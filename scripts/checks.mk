@@ -1,4 +1,4 @@
-.PHONY: scan-shift x-check field-wire density-report antenna-report
+.PHONY: scan-shift x-check bist-fault field-wire density-report antenna-report
 
 CHECKS := build/checks
 
@@ -17,6 +17,22 @@ $(CHECKS)/cre_place.v: scripts/write_netlist.tcl $(SCAN_DATABASE)
 # X AFTER RESET
 x-check:
 	python3 scripts/x_after_reset.py
+
+# BIST WITH A STUCK BIT
+# The bist run with one SRAM read bit stuck during BIST, for each SRAM, on
+# the RTL and both netlists. BIST_FAULT_TREE names the tree whose RTL, bench
+# and cases are used: build/eco/src (make eco-source) for the patched bench,
+# with BIST_FAULT_SYNTH and BIST_FAULT_FINAL set to its netlists.
+BIST_FAULT_LEVELS ?= rtl synth final
+BIST_FAULT_SRAMS ?= 0 1 2 3 4 5 6 7
+BIST_FAULT_TREE ?= .
+BIST_FAULT_SYNTH ?= build/cre/1_synth.v
+BIST_FAULT_FINAL ?= build/cre/6_final.v
+BIST_FAULT_JOBS ?= 4
+
+bist-fault:
+	python3 scripts/bist_fault.py --levels "$(BIST_FAULT_LEVELS)" --srams "$(BIST_FAULT_SRAMS)" \
+		--tree $(BIST_FAULT_TREE) --synth $(BIST_FAULT_SYNTH) --final $(BIST_FAULT_FINAL) --jobs $(BIST_FAULT_JOBS)
 
 # WIRE OVER THE MACRO FIELD
 # Signal wire that runs over the SRAMs, by layer, on a routed database or on
