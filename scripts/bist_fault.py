@@ -121,6 +121,10 @@ def edge_of(condition, names):
 
 def cell_model(name, cell):
     pins = {group["arguments"][0]: group for group in cell["groups"] if group["kind"] == "pin"}
+    for pin, group in pins.items():
+        direction = group["attributes"].get("direction", "").strip('"')
+        if direction not in ("input", "output", "internal") or "three_state" in group["attributes"]:
+            raise Failure(f"{name}: pin {pin} is {direction or 'without direction'}, not supported")
     inputs = [pin for pin, group in pins.items() if group["attributes"].get("direction") == "input"]
     outputs = [pin for pin, group in pins.items() if group["attributes"].get("direction") == "output"]
     states = []
@@ -162,7 +166,7 @@ def cell_model(name, cell):
             branches = []
             for row in attributes["table"].split(","):
                 fields = [field.split() for field in row.split(":")]
-                if len(fields) != 3 or len(fields[0]) != len(columns):
+                if len(fields) != 3 or len(fields[0]) != len(columns) or fields[1] != ["-"]:
                     raise Failure(f"cannot read the state table of {name}")
                 terms = []
                 for column, level in zip(columns, fields[0]):
@@ -177,9 +181,7 @@ def cell_model(name, cell):
                     raise Failure(f"{name}: state table value {next_value} is not supported")
                 branches.append(f"if ({condition}) {action}")
             body.append("  always_latch " + " else ".join(branches))
-        elif kind in ("pin", "leakage_power", "pg_pin", "statetable", "test_cell"):
-            continue
-        elif kind in ("bus", "bundle", "memory"):
+        elif kind not in ("pin", "leakage_power", "pg_pin", "test_cell"):
             raise Failure(f"{name}: Liberty group {kind} is not supported")
     names = set(inputs) | set(states) | {pin for pin, group in pins.items()
                                          if group["attributes"].get("direction") == "internal"}
