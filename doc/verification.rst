@@ -297,6 +297,89 @@ Three frames with configurations drawn from a seeded generator (widths of 256
 and 384, all other registers random), with horizontal gaps of 8 to 40 cycles.
 The last keeps the size of the one before, so it runs on valid statistics.
 
+Stuck SRAM bit in BIST
+----------------------
+
+The runs above see ``bist_fail`` only at 0. A separate run,
+``make bist-fault`` (scripts/bist_fault.py), repeats the ``bist`` run with one
+read bit of one SRAM stuck during BIST, for each of the eight SRAMs, on the
+RTL and on the synthesized and final netlists. A value written into an SRAM
+model's array would be overwritten by the first March C- element, and a
+netlist has no RTL hierarchy to reach into, so the fault is held from the
+testbench side.
+
+The module ``cre_sram_stuck_bit`` (tb/cre_sram_stuck_bit.sv) is bound to
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, which every netlist keeps as a macro.
+Each instance takes its SRAM number from its own path, in a hierarchical or an
+escaped flat name (``u_line_k`` is SRAM k and ``u_bank_k`` is SRAM 6 + k). The
+SRAM chosen by ``+stuck_sram`` forces one bit of ``A_DOUT`` (``+stuck_bit``,
+``+stuck_value``) while its ``A_BIST_EN`` is high, in the BIST runs that
+``+stuck_passes`` selects. The force is released when ``A_BIST_EN`` falls,
+a few cycles before ``bist_done`` rises, so no functional read sees it and
+every frame is checked against the model as in the ``bist`` run.
+
+The module ``cre_bist_fault_monitor`` (tb/cre_bist_fault_monitor.sv) is bound
+to ``cre`` and judges the run. It fails when:
+
+* an SRAM is found other than exactly once,
+* a BIST run ends with ``bist_fail`` other than the stuck SRAM's bit after a
+  run with the fault, or other than 0 after one without,
+* ``bist_fail`` is not 0 while ``bist_done`` is low, or changes while
+  ``bist_done`` stays high,
+* no output frame follows the last failed run.
+
+The frames after a failed run are checked by the bench itself. They must
+match the model on neutral statistics, and the lines sent while BIST runs
+must give their error pulses. The bench expects ``bist_fail`` at 0, so it
+prints ``FAIL edge E: bist_fail is XX`` once for each flagged run and ends
+with ``BENCH FAIL``. The runner accepts exactly those lines, at the edges
+where the monitor saw ``bist_done`` rise and with the stuck SRAM's flag, and
+fails a run on any other bench failure.
+
+The ``bist`` run makes seven BIST requests. SRAMs 0, 2, 4 and 6 get the fault
+in BIST runs 1, 3, 5 and 7, and SRAMs 1, 3, 5 and 7 in runs 2, 4 and 6, so
+every request is seen failing and each failed run except run 7 is followed by
+one that must report 0. SRAM k has bit 9k stuck, one bit in each byte lane, at
+1 for even k and at 0 for odd k. A run without the fault comes first at each
+level and must pass the bench.
+
+The netlists are simulated by Verilator with zero-delay cell models that the
+runner writes from the kit's typical Liberty, and with the kit's SRAM model,
+as for the RTL. In its copy of a netlist, buffers, delay cells and tie cells
+are replaced by their input or constant. The final netlist has a tie cell on
+the reset pin of each flop without a reset, and Verilator kept each of those
+nets as a trigger of its own, which made a run 18 times slower.
+
+The check was seen to fail on a copy of commit 959411f in which the flags of
+SRAMs 3 and 4 are swapped where ``cre`` joins them. There
+``scripts/bist_fault.py --levels rtl --srams 3`` reports
+``BIST run 2 gives bist_fail 10, expected 08``, and the same for runs 4 and 6.
+
+Results of ``make bist-fault`` on commit 959411f, with ``BIST_FAULT_SYNTH``
+and ``BIST_FAULT_FINAL`` set to the netlists of r13 (release 1.0.1), on the
+frozen RTL and bench:
+
+====  ============  =========  ===========  =====  =====  =====
+SRAM  instance      stuck bit  failed runs  RTL    synth  final
+====  ============  =========  ===========  =====  =====  =====
+0     ``u_line_0``  0 at 1     1 3 5 7      pass   pass   pass
+1     ``u_line_1``  9 at 0     2 4 6        pass   pass   pass
+2     ``u_line_2``  18 at 1    1 3 5 7      pass   pass   pass
+3     ``u_line_3``  27 at 0    2 4 6        pass   pass   pass
+4     ``u_line_4``  36 at 1    1 3 5 7      pass   pass   pass
+5     ``u_line_5``  45 at 0    2 4 6        pass   pass   pass
+6     ``u_bank_0``  54 at 1    1 3 5 7      pass   pass   pass
+7     ``u_bank_1``  63 at 0    2 4 6        pass   pass   pass
+none  (no fault)               none         pass   pass   pass
+====  ============  =========  ===========  =====  =====  =====
+
+In every run each failed BIST run flagged its SRAM alone and the others
+reported 0, so no miss was found in the frozen RTL. With 4 cores the target
+took 6 minutes. The builds took 18 s for the RTL and about 2 minutes for each
+netlist, and a run 3 to 4 s on the RTL and 15 to 20 s on a netlist. The
+runs on the patched bench of release 1.1 (``BIST_FAULT_TREE=build/eco/src``
+with its netlists) have not been made yet.
+
 Running by hand
 ---------------
 
@@ -318,8 +401,9 @@ Not covered here
 
 * Scan shift and the unknown-state check after reset have their own scripts,
   and the gate-level runs of ``signoff`` repeat these runs on the netlists.
-* ``bist_fail`` is only seen at 0, because the bench cannot inject a fault
-  into an SRAM without reaching inside the design.
+* The bench runs see ``bist_fail`` only at 0. A stuck SRAM bit is covered by
+  ``make bist-fault`` (Stuck SRAM bit in BIST, above), which holds it only
+  during BIST, so the effect of a stuck bit on frames is not simulated.
 * The time from a request to the start of BIST (at most 4 cycles when idle)
   is not visible at the ports, so only ``bist_done`` is checked.
 * Statistics of a full 1920 x 1280 frame are written in the largest run but
