@@ -144,7 +144,7 @@ beat in the first accepted cycle                                     accepted as
 ``bist_start`` during a frame or flush                               the request is held; the frame and its flush complete; BIST starts when the engine is idle
 ``bist_start`` with the first beat of a frame                        the start of frame is refused as while BIST is requested (below), and BIST runs
 ``bist_start`` with the first beat of a configuration line           the line is refused as while BIST is requested (below): it is discarded with an error event and commits nothing, and BIST runs
-``bist_start`` one cycle after the first beat of a frame             release 1.1: held as during a frame. Releases 1.0 and 1.0.1: BIST starts at once, beside the frame (see BIST), and the host must not request BIST in this cycle
+``bist_start`` one cycle after the first beat of a frame             release 1.1: held as during a frame. Releases 1.0 to 1.0.2: BIST starts at once, beside the frame (see BIST), and the host must not request BIST in this cycle
 ``bist_start`` two or more cycles after the first beat of a frame    held as during a frame
 ``bist_start`` while idle                                            BIST starts within 4 cycles
 ``bist_start`` in a configuration line begun before it               the line is committed if valid, because the rule is applied at its first beat
@@ -201,7 +201,7 @@ once, so a request sampled one cycle after the first beat of a frame finds the
 engine busy and is held as during a frame. The frame and its flush complete,
 BIST runs after them, and the frame after BIST uses the neutral statistics.
 
-In releases 1.0 and 1.0.1 the engine's idle state is registered, so it still
+In releases 1.0 to 1.0.2 the engine's idle state is registered, so it still
 reads idle in the cycle after the first beat of a frame. A request sampled in
 that cycle starts BIST at once, beside the frame, and the host must not make
 one there. If it does, the frame is taken without an error event, the lines
