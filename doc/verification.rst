@@ -208,6 +208,10 @@ statistics.
 bist
 ~~~~
 
+This is the frozen bench's run. The patched bench of release 1.1 replaces
+its four single requests beside a start of frame or a configuration line by
+the sweep that the ECO note (Bench) describes.
+
 Covers R6. ``bist_start`` is requested 40 cycles after the last line of a
 256 x 256 frame, during its flush, which must complete with every row
 correct. Once the flush has surely ended, four lines of a frame (the first
@@ -408,11 +412,14 @@ Not covered here
   is not visible at the ports, so only ``bist_done`` is checked.
 * Statistics of a full 1920 x 1280 frame are written in the largest run but
   not read back by a second frame of that size.
-* A BIST request one cycle after the first beat of a frame makes the line
-  SRAMs see functional enables while ``A_BIST_EN`` changes. The bench checks
-  the outcome with the SRAMs' simulation model, which ignores the functional
-  pins while ``A_BIST_EN`` is high. The silicon's outcome is not known, and the
-  interface specification forbids the request.
+* In releases 1.0 to 1.0.2 a BIST request one cycle after the first beat of
+  a frame makes the line SRAMs see functional enables while ``A_BIST_EN``
+  changes. The frozen bench checks the outcome with the SRAMs' simulation
+  model, which ignores the functional pins while ``A_BIST_EN`` is high. The
+  silicon's outcome is not known, and the interface specification forbids the
+  request for those releases. Release 1.1 holds the request (ECO note,
+  Bench), and its patched bench sweeps the request over every cycle from 3
+  before to 6 after the first beat of a frame and of a configuration line.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
