@@ -12,6 +12,7 @@ all: place
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # MODEL AND CASES
 model-test:

@@ -6,10 +6,12 @@ import subprocess
 import sys
 from pathlib import Path
 
-work = Path("build/checks/x_after_reset")
+# X_DESIGN names another design description, such as an ECO's, whose
+# sources are named from the project's root.
+work = Path(os.environ.get("X_WORK", "build/checks/x_after_reset"))
 library = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
 sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-design = json.loads(Path("design.json").read_text())
+design = json.loads(Path(os.environ.get("X_DESIGN", "design.json")).read_text())
 
 
 def fail(message):
