@@ -14,6 +14,7 @@ include flow/views.mk
 include scripts/checks.mk
 include eco/source.mk
 include eco/equiv.mk
+include eco/eco.mk
 
 # MODEL AND CASES
 model-test:
