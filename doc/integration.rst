@@ -13,6 +13,31 @@ that ``make views`` and ``make views-check`` wrote from it with the scripts
 committed beside these notes, and from the sign-off of r8. The sign-off
 status of the release run is given in the README and in runs/.
 
+Changes since release 1.0.1
+---------------------------
+
+Release 1.0.2 keeps the RTL, the outline, the pins, the constraints and the
+flow of 1.0.1, except the order in which the flow fills the channel fences,
+so the flow now gives the same database from every build of its commit. Its
+database is a new implementation, so every view changes in content: the
+cells of the channels and everything placed, built and routed after them.
+The ports, pin shapes and pin order, the outline, the supply straps and the
+SRAM places are those of 1.0.1, as the floorplan is built before the
+change. The figures of r15 (README, runs/r15_release_1_0_2.rst) replace
+those of r13. The views were not rebuilt from r15, so the view figures
+below are still r8's.
+
+Release 1.1 is an ECO on the database of 1.0.2. It adds one gate and the
+copied cone of one register (``u_frame_ctrl.engine_idle``), 23 cells in all,
+beside that register, and routes only their nets again, with a few
+neighbouring nets that the router moves. Ports, pins, outline, placement of
+every other cell and the clock tree stay as in 1.0.2, so the chip sees a
+change only in the timing views (Liberty and SPEF) and the netlist, besides
+the function described in the interface specification (BIST). The ECO's
+views are written with sign-off's RC factors (capacitance times 1.12 at
+slow and 0.88 at fast) by ``make eco-views``, which has not yet been run on
+a release build.
+
 Views
 -----
 
