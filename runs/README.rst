@@ -155,7 +155,29 @@ each run is in the file named in the first column.
      - 0
      - 61,897
      - 948,068
+   * - `r14_repeatability.rst`_
+     - 4cf1816, 4c9fda3
+     - global route, twice for each commit
+     - -0.727
+     - -23.40
+     - -0.080
+     - 0
+     - not run
+     - 61,584
+     - not kept
+   * - `r15_release_1_0_2.rst`_
+     - 4c9fda3
+     - GDS from an empty build, whole sign-off: SIGNOFF PASS (release 1.0.2)
+     - +0.350
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 61,926
+     - 948,332
 
+.. _r14_repeatability.rst: r14_repeatability.rst
+.. _r15_release_1_0_2.rst: r15_release_1_0_2.rst
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r13_clean_run.rst: r13_clean_run.rst
 .. _r12_clean_run.rst: r12_clean_run.rst
@@ -178,6 +200,11 @@ The layout picture ``cre_layout.png`` is drawn by ``make layout-picture``
 picture ``cre_congestion.png`` by ``make congestion-picture``
 (scripts/congestion_picture.py) from the global-route database. Each caption
 names the run and database it comes from. ``signoff.csv`` holds the figures
-of the last whole sign-off run (r13), written by ``signoff run signoff/cre.toml
+of the last whole sign-off run of each configuration (r15 for ``cre``), written by ``signoff run signoff/cre.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``); the record check
 compares later runs with it.
+
+``stage_digests.txt`` holds the digest of each section of each stage
+database of the release 1.0.2 build (r15), and ``r14_stage_digests.txt``
+those of r14's two runs of 4c9fda3 to global route. Both are written by
+``make stage-digests`` (scripts/stage_digests.py and scripts/stage_dump.py).
