@@ -10,54 +10,59 @@ six line stores and two ping-pong statistics banks.
 
 ![Block layout](runs/cre_layout.png)
 
-Release 1.0.1 is signed off. Its sign-off run, r13, is one `make signoff`
-from an empty build of commit d45c939: the flow from RTL to GDS, the own
-checks and the whole sign-off run in one piece. It gives **SIGNOFF PASS** at
-level `cre`, and the own checks pass on the final views: scan shift through
-every chain, the X check, the clock report with the SRAM leads, and the
-floorplan and fence check. Global routing reached detailed routing with no
-overflow. The record is runs/r13_clean_run.rst. The commits after d45c939
-add records, documents and an absolute report path for the kit-deck reports
-(`make density-report`, `make antenna-report`); the flow, constraints and
-configuration are those of d45c939. Sign-off's release bars
-(`signoff run signoff/cre.toml --release`) were not run on r13; they passed
-on release 1.0. The items under "What is open" are limits of the hand-off.
+Release 1.0.2 is signed off. It is the frozen RTL of release 1.0.1 built by
+a flow that now repeats: its sign-off run, r15, is one empty build of commit
+4c9fda3 (tag `v1.0.2`) taken through `make signoff`, and gives **SIGNOFF
+PASS** at level `cre` with every own check passing on the final views (scan
+shift through every chain, the X check, the clock report with the SRAM
+leads, and the floorplan and fence check). A second build of the same commit
+at the same thread counts gives the same database at every one of the 14
+stages, from synthesis to the final database, and a GDS that KLayout finds
+equal (runs/r15_release_1_0_2.rst). The figures below come from r15.
 
-Release 1.0 (r8, commit 31e1ab0, tag `v1.0`) also passed, but its database
-was built in steps over several commits. Of the four runs from an empty
-build before r13, two failed sign-off and two were stopped, each for a cause
-in the ECO stage (runs/README.rst). Release 1.0.1 is tagged `v1.0.1`.
+Release 1.1 is in progress: a functional ECO on the 1.0.2 database that holds
+a BIST request one cycle after a frame's first beat (eco/eco.rst). Its state
+is under "What is closed and what is open".
+
+## Releases
+
+| release | commit of the flow | tag | run | what a `make signoff` of its commit gives |
+|---|---|---|---|---|
+| 1.0 | 31e1ab0 | `v1.0` (06663f5) | r8 | SIGNOFF PASS on a database built in steps over several commits; not repeated from one commit |
+| 1.0.1 | d45c939 | `v1.0.1` (4cf1816) | r13 | r13 gave SIGNOFF PASS, but a second `make signoff` of 4cf1816 from an empty build gave SIGNOFF FAIL on the record check alone (`excepted_endpoints: 1626, recorded as 1636`), because the flow did not repeat (runs/r14_repeatability.rst). 1.0.1 is therefore not counted as signed off. |
+| 1.0.2 | 4c9fda3 | `v1.0.2` (4c9fda3) | r15 | SIGNOFF PASS; a rebuild gives the same stage digests (runs/stage_digests.txt), but sign-off has not been run on the rebuild |
+| 1.1 | | | | not released: the ECO passes its function checks, and its whole sign-off run (r16) is recorded in runs/ |
 
 ## Targets
 
-Figures come from r13, `make signoff` with `SIGNOFF_FLAGS=--record` on
-commit d45c939 (runs/r13_clean_run.rst, runs/signoff.csv) unless a row
+Figures come from r15, `make signoff` with `SIGNOFF_FLAGS=--record` on
+commit 4c9fda3 (runs/r15_release_1_0_2.rst, runs/signoff.csv) unless a row
 names another source. The testbench figures are from the same run.
 
 | target | specification | measured |
 |---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns | 8.33 ns, WNS >= 0 | +0.313 ns, TNS 0; typical +1.966, fast +2.225 |
-| hold at every corner, 50 ps | >= 0 | slow +0.208, typical +0.136, fast +0.081 ns |
-| scan shift mode, 25 MHz | timed | setup +0.762 ns at slow, hold +0.081 ns at fast |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns | 8.33 ns, WNS >= 0 | +0.350 ns, TNS 0; typical +1.975, fast +2.233 |
+| hold at every corner, 50 ps | >= 0 | slow +0.192, typical +0.130, fast +0.083 ns |
+| scan shift mode, 25 MHz | timed | setup +0.725 ns at slow, hold +0.083 ns at fast |
 | slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in both modes (sign-off counts antenna diodes as capacitance, not as fanout) |
-| clock slew at typical | <= 150 ps | 74.8 ps (worst at `u_stats.luma[15]_reg/CLK`) |
-| clock insertion delay and skew (own clock report) | plan: 1.6 ns and 0.25 ns at slow | mean 2.20 ns, skew 0.86 ns at slow with the sum registers' planned 0.35 ns; 0.97 ns and 0.37 ns at fast (not met) |
-| SRAM clock ahead of its capture registers | >= 0.05 ns at every corner (own rule) | 0.76 to 0.89 ns at slow, 0.33 to 0.38 ns at fast |
-| port register skew | <= 0.5 ns | sign-off: 0.467 ns at slow, 0.284 ns at typical, 0.189 ns at fast over 92 port registers; own clock report 0.346 ns at slow over 62 |
+| clock slew at typical | <= 150 ps | 71.5 ps (worst at `u_stats.luma[15]_reg/CLK`) |
+| clock insertion delay and skew (own clock report) | plan: 1.6 ns and 0.25 ns at slow | mean 2.19 ns, skew 0.88 ns at slow with the sum registers' planned 0.35 ns; 0.96 ns and 0.37 ns at fast (not met) |
+| SRAM clock ahead of its capture registers | >= 0.05 ns at every corner (own rule) | 0.76 to 0.88 ns at slow, 0.33 to 0.38 ns at fast |
+| port register skew | <= 0.5 ns | sign-off: 0.488 ns at slow, 0.295 ns at typical, 0.195 ns at fast over 92 port registers; own clock report 0.359 ns at slow over 62 |
 | throughput | 2000 pixels per 1000 input-beat cycles | 2000 (bench `workload`) |
 | centre-to-output latency | <= 24 cycles | 22 (bench `workload`) |
 | outline | width = 1.6 x height, 46% start utilization | 2575.68 x 1609.86 um (1.600), 46.07% |
-| final utilization | | 53.0%: 948,068 um2 of cells and 1,200,819 um2 of SRAMs in a core of 4,057,140 um2 |
+| final utilization | | 53.0%: 948,332 um2 of cells and 1,200,819 um2 of SRAMs in a core of 4,057,144 um2 |
 | global route | no overflow before detailed routing | 0 congested edges, 0 overflow (runs/cre_congestion.png) |
-| signal wire over the SRAMs | none needed | 4,860 um routed in 15 nets, all on Metal5 (r5: 90,706 um) |
-| static IR drop per rail | <= 2% | 0.12% VDD, 0.11% VSS, fed over all TopMetal1 pins, so the block's share only |
+| signal wire over the SRAMs | none needed | 5,357 um routed in 16 nets, all on Metal5 (r5: 90,706 um; r13: 4,860 um in 15 nets) |
+| static IR drop per rail | <= 2% | 0.12% VDD, 0.09% VSS, fed over all TopMetal1 pins, so the block's share only |
 | signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, none on TopMetal1 or TopMetal2 |
-| routing, DRC, LVS | clean | 0 router violations; DRC 0 markers (862 KLayout rules; sign-off does not check density); LVS clean (SRAMs as black boxes) |
+| routing, DRC, LVS | clean | 0 router violations; DRC 0 markers (862 KLayout rules; sign-off does not check density); LVS clean, 208,574 instances, 62,271 nets and 95 ports compared (SRAMs as black boxes) |
 | SRAMs | eight 512x64 | eight RM_IHPSG13_1P_512x64_c2_bm_bist, 1,200,819 um2 |
-| cells | about 32,000 (estimate) | 47,255 synthesized, 61,897 placed (runs/cells.rst); 948,068 um2 of cells after routing |
+| cells | about 32,000 (estimate) | 47,255 synthesized, 61,926 placed (runs/cells.rst); 948,332 um2 of cells after routing |
 | scan | full scan, 8 chains | 8 chains of 741 to 743 flops, shifted end to end on the final netlist |
 | power | | 82.8 mW on the workload at typical |
-| layer density (kit deck, `make density-report`) | kit minimums | not met without fill: Activ 30.8% (35), Metal1 25.4%, Metal2 15.7%, Metal3 18.5%, Metal4 17.6%, Metal5 5.3% (35), TopMetal1 11.5%, TopMetal2 0% (25); fill is left to the chip |
+| layer density (kit deck, `make density-report`) | kit minimums | r13, not run on r15: not met without fill: Activ 30.8% (35), Metal1 25.4%, Metal2 15.7%, Metal3 18.5%, Metal4 17.6%, Metal5 5.3% (35), TopMetal1 11.5%, TopMetal2 0% (25); fill is left to the chip |
 
 ## What is closed and what is open
 
@@ -97,43 +102,85 @@ Closed:
 - Own checks: floorplan, fences and scan targets, scan shift through every
   chain, no unknown control output after reset, clock arrivals with the SRAM
   leads; each fails on its planted fault.
+- A flow that repeats at fixed thread counts: two empty builds of one commit
+  give equal sorted dumps of every stage (runs/r14_repeatability.rst,
+  runs/r15_release_1_0_2.rst), and `make stage-digests` compares a build with
+  the digests of the release build (runs/stage_digests.txt).
+- The release 1.1 change, made as an ECO on the frozen design: the RTL and
+  testbench patch (eco/bist_entry.patch, applied to a copy by
+  `make eco-source`), its note of cause and fix (eco/bist_entry.rst), the
+  patched bench with the sweep of `bist_start` from 3 cycles before to 6
+  after the first beat of a frame and of a configuration line, and the
+  function sign-off of the patched design (bench, coverage 99.6% and 99.4%,
+  mutants 27 of 30 and 16 of 20).
+- The reach of the change: `make eco-equiv` proves with eqy that only the
+  next state of `u_frame_ctrl.engine_idle` differs between the frozen and the
+  patched RTL (610 of 611 partitions equal), and fails on a planted wider
+  change (runs/eco_equiv.rst).
+- The BIST fail path: `make bist-fault` holds one read bit of each SRAM in
+  turn stuck during BIST, from the bench side, and checks that `bist_fail`
+  flags that SRAM alone and that the engine then behaves as specified. It
+  passes 27 of 27 runs with the frozen bench at RTL and on r15's netlists,
+  and finds no miss in the frozen RTL.
+- The ECO script (eco/eco.rst): the fan-in cone of each changed register is
+  copied from the resynthesized patched RTL into a copy of the base database
+  by register and port name, joined to the old logic by one gate whose
+  implication is proved, placed in free sites with every base cell locked,
+  and only its nets are routed again. Its extraction, timing and views use
+  sign-off's RC factors, and it has its own sign-off configuration
+  (signoff/cre_eco.toml) with a `[frozen]` table and goals on the cells and
+  nets it may change.
 
 Open:
-- The clock tree misses the plan's aims of 1.6 ns insertion delay and 0.25 ns
-  skew at slow (2.20 ns and 0.86 ns with the planned offset of the sum
-  registers). The port register skew is 0.467 ns at slow, 33 ps under its
-  limit of 0.5 ns.
+- Release 1.1 is not released. RESULT_R16 A single `make signoff` from an
+  empty build of one commit, which now signs off the base and the ECO side
+  by side, has not been run; neither have the release bars on the ECO
+  configuration (`signoff run signoff/cre_eco.toml --release`), the ECO's
+  hand-off views (`make eco-views eco-views-check`) or the stuck-bit runs on
+  the patched netlists in such a run. doc/integration.rst keeps the figures
+  of release 1.0 (r8) and does not yet describe what the chip sees change in
+  release 1.1.
 - A BIST request sampled one cycle after the first beat of a frame starts
-  BIST beside the frame, because the engine's idle flag is registered.
-  doc/interface.rst forbids the request in that cycle and states the
-  simulated outcome. A fix needs an RTL change after the freeze, and none
-  has been made.
+  BIST beside the frame in releases 1.0 to 1.0.2, because the engine's idle
+  flag is registered. doc/interface.rst forbids the request in that cycle
+  for those releases and gives release 1.1's outcome.
+- The clock tree misses the plan's aims of 1.6 ns insertion delay and 0.25 ns
+  skew at slow (2.19 ns and 0.88 ns with the planned offset of the sum
+  registers). The port register skew is 0.488 ns at slow, 12 ps under its
+  limit of 0.5 ns.
 - The block carries no metal or active fill, and every layer but GatPoly is
-  under the kit's minimum density (table above); fill is left to the chip
-  (doc/integration.rst).
+  under the kit's minimum density (r13's figures in the table above); fill is
+  left to the chip (doc/integration.rst).
 - The abstract LEF carries no antenna figures on its pins; the block puts a
   diode beside the first gate of each signal input instead
   (doc/integration.rst). The kit's antenna deck with per-layer connectivity
-  (`make antenna-report`) finds no gate over its limit in r13's GDS.
+  (`make antenna-report`) finds no gate over its limit in r13's GDS; it was
+  not run on r15.
 - The IR figure is fed over all TopMetal1 pins, so it is the block's own
   share only. No chip grid has been analysed with the block.
-- The flow scales its extracted capacitance by 1.11 at slow and 0.89 at fast;
-  sign-off states 1.12 and 0.88 for its RC corners. The hand-off SPEFs carry
-  the flow's factors and nominal resistance, the Liberty views carry no
-  derates, and there is no timing model of the shift mode
-  (doc/integration.rst).
-- 15 routed nets still cross an SRAM on Metal5 (4,860 um), among them one
-  clock net (`clknet_leaf_1_clk`).
+- The frozen flow scales its extracted capacitance by 1.11 at slow and 0.89
+  at fast; sign-off states 1.12 and 0.88 for its RC corners. The frozen
+  hand-off SPEFs carry the flow's factors and nominal resistance, the
+  Liberty views carry no derates, and there is no timing model of the shift
+  mode (doc/integration.rst). The ECO's own extraction and views use 1.12
+  and 0.88.
+- 16 routed nets still cross an SRAM on Metal5 (5,357 um), among them two
+  clock nets (`clknet_leaf_1_clk`, `clock_slew_1120960`).
 - The flow's own electrical report counts antenna diodes as fanout, and lists
-  12 nets over the limit of 8 that carry 8 logic loads or fewer; sign-off
+  14 nets over the limit of 8 that carry 8 logic loads or fewer; sign-off
   counts diodes as capacitance only and passes them. The ECO keeps these nets
   out of its fanout repair.
 - The design synthesizes to 47,255 cells against the estimate of 32,000.
-- Seven mutants survive above the bars; doc/verification.rst gives the runs
-  behind each reason.
-- The flow does not repeat bit for bit: runs from the same sources at the
-  same thread counts differ from global placement on, so each run is judged
-  by its own sign-off.
+- Seven mutants survive above the bars, in the frozen and in the patched
+  design; doc/verification.rst gives the runs behind each reason.
+- Notes that limit what sign-off's PASS covers: its RTL comparison rests on
+  64 random runs of 20,000 cycles for 105 of 20,127 compare points (in
+  `u_fine_scale`), the SRAMs are black boxes in LVS and DRC, density is not
+  checked, equivalence and the RTL comparison hold `scan_en` at 0, and the
+  scan outputs are not compared.
+- The stuck-bit runs hold the fault only during BIST, so the effect of a
+  stuck bit on frames is not simulated, and they start from zero rather than
+  from random states.
 
 ## Use
 
@@ -143,20 +190,26 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
 
 | command | does |
 |---|---|
-| `make test` | the CI run: model self-test; `signoff` lock, design, bench, coverage and mutants; the flow through global placement; `signoff --early` on the placed database; the floorplan check; scan shift; the X check |
+| `make test` | the CI run: model self-test; `signoff` lock, design, bench, coverage and mutants; the flow through global placement; `signoff --early` on the placed database; the floorplan check; scan shift; the X check; the ECO's bench, `make eco-equiv` and the stuck-bit runs at RTL with both benches |
 | `make place` | synthesis, floorplan, scan, power grid, global and detailed placement into build/cre |
 | `make gds` | the flow on to clock tree, routing, the ECO rounds, final views and GDS |
-| `make signoff` | the flow to GDS, the own checks on the final views, and the whole sign-off run (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | the flow to GDS, then side by side the own checks and the whole sign-off of the base (`signoff/cre.toml`) and of release 1.1's ECO (`signoff/cre_eco.toml`); `SIGNOFF_FLAGS=--record` renews runs/signoff.csv |
+| `make base-signoff`, `make eco-signoff` | one of the two halves of `make signoff` |
+| `make eco-source` | the patched tree of release 1.1 in build/eco/src |
+| `make eco-synth eco-patch eco-route eco-final` | the ECO's stages on build/cre/6_final.odb, into build/eco |
+| `make eco-checks`, `make eco-views`, `make eco-views-check` | the own checks, the hand-off views and their read-back for the ECO |
+| `make eco-equiv` | eqy between the frozen and the patched RTL; passes when exactly the registers in eco/changed_registers.txt differ |
+| `make bist-fault` | one stuck SRAM read bit during BIST for each SRAM, at RTL and on the netlists (`BIST_FAULT_TREE=build/eco/src` for the patched bench) |
+| `make stage-digests` | a sorted dump and digest of each stage database; `DIGESTS_REFERENCE=runs/stage_digests.txt` compares with the release build |
 | `make views` | the hand-off views in build/views from the final database; `make views-check` reads them back |
 | `make clock-report` | clock insertion delay, skew and SRAM leads per mode and corner |
 | `make field-wire` | signal wire over the SRAMs, by layer, on a routed or globally routed database |
 | `make layout-picture`, `make congestion-picture` | the two pictures in runs/ |
 | `make cases` | regenerate tests/cases from the model |
 
-The release run was made with `make signoff THREADS=8 ROUTE_THREADS=12
-SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record` and took 82 minutes to the GDS.
-The flow does not repeat bit for bit even at the same thread counts: r9
-and r10, with the same sources for every stage before the ECO, differ from
-global placement on (runs/r10_clean_run.rst), so a clean run has to pass by
-its margins.
+Release 1.0.2's run was made with `make signoff THREADS=8 ROUTE_THREADS=8
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` and took 2 hours 10 minutes to the
+GDS on a shared machine. The flow repeats only at fixed thread counts, so a
+build that is to be compared with runs/stage_digests.txt must use THREADS=8
+and ROUTE_THREADS=8.
 `build/` holds every generated database and report and is not committed.
