@@ -382,7 +382,7 @@ reported 0, so no miss was found in the frozen RTL. With 4 cores the target
 took 6 minutes. The builds took 18 s for the RTL and about 2 minutes for each
 netlist, and a run 3 to 4 s on the RTL and 15 to 20 s on a netlist.
 
-The same target was then run on commit 43eb38a, once with the frozen bench
+The same target, with the scripts of 959411f, was then run once with the frozen bench
 and r15's netlists (release 1.0.2), and once with the patched bench of
 release 1.1 (``BIST_FAULT_TREE=build/eco/src``), the ECO's synthesized
 netlist and its final netlist on r15's base (r16). Both gave ``BIST FAULT
