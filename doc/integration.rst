@@ -29,14 +29,17 @@ below are still r8's.
 
 Release 1.1 is an ECO on the database of 1.0.2. It adds one gate and the
 copied cone of one register (``u_frame_ctrl.engine_idle``), 23 cells in all,
-beside that register, and routes only their nets again, with a few
+beside that register, and routes only their nets again, with the
 neighbouring nets that the router moves. Ports, pins, outline, placement of
 every other cell and the clock tree stay as in 1.0.2, so the chip sees a
 change only in the timing views (Liberty and SPEF) and the netlist, besides
 the function described in the interface specification (BIST). The ECO's
 views are written with sign-off's RC factors (capacitance times 1.12 at
-slow and 0.88 at fast) by ``make eco-views``, which has not yet been run on
-a release build.
+slow and 0.88 at fast) by ``make eco-views``. They were written from the
+ECO run r16 on r15's database and read back by ``make eco-views-check``
+(pass), and sign-off moved 72 nets of r16 against r15. Release 1.1 has not
+yet been built by one run of one commit, so none of its view figures is
+given here.
 
 Views
 -----

@@ -175,7 +175,18 @@ each run is in the file named in the first column.
      - 0
      - 61,926
      - 948,332
+   * - `r16_eco_bist_entry.rst`_
+     - 117f869
+     - ECO on r15's database, whole sign-off of cre_eco: SIGNOFF PASS
+     - +0.306
+     - 0
+     - +0.083
+     - not run
+     - 0
+     - 61,951
+     - 948,514
 
+.. _r16_eco_bist_entry.rst: r16_eco_bist_entry.rst
 .. _r14_repeatability.rst: r14_repeatability.rst
 .. _r15_release_1_0_2.rst: r15_release_1_0_2.rst
 .. _r1_first_placement.rst: r1_first_placement.rst
@@ -200,7 +211,7 @@ The layout picture ``cre_layout.png`` is drawn by ``make layout-picture``
 picture ``cre_congestion.png`` by ``make congestion-picture``
 (scripts/congestion_picture.py) from the global-route database. Each caption
 names the run and database it comes from. ``signoff.csv`` holds the figures
-of the last whole sign-off run of each configuration (r15 for ``cre``), written by ``signoff run signoff/cre.toml
+of the last whole sign-off run of each configuration (r15 for ``cre``, r16 for ``cre_eco``), written by ``signoff run signoff/cre.toml
 --record`` (``make signoff SIGNOFF_FLAGS=--record``); the record check
 compares later runs with it.
 

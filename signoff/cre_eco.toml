@@ -45,7 +45,7 @@ stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL declares the ports with scan_out tied low"
 
 # FROZEN START
-# The ECO patches release 1.0.1's final database, which make gds rebuilds
+# The ECO patches the base release's final database (1.0.2), which make gds rebuilds
 # from the frozen RTL and flow.
 [frozen]
 start = "build/cre/6_final.odb"

@@ -20,9 +20,13 @@ at the same thread counts gives the same database at every one of the 14
 stages, from synthesis to the final database, and a GDS that KLayout finds
 equal (runs/r15_release_1_0_2.rst). The figures below come from r15.
 
-Release 1.1 is in progress: a functional ECO on the 1.0.2 database that holds
-a BIST request one cycle after a frame's first beat (eco/eco.rst). Its state
-is under "What is closed and what is open".
+Release 1.1, a functional ECO on the 1.0.2 database that holds a BIST
+request one cycle after a frame's first beat (eco/eco.rst), is not released
+yet. Its ECO run r16 on r15's database gives **SIGNOFF PASS** for its own
+configuration (`signoff/cre_eco.toml`), with 23 cells added, none removed,
+moved or resized, 72 nets rerouted, setup +0.306 ns at slow and every own
+check passing (runs/r16_eco_bist_entry.rst). What a release still needs is
+under "What is closed and what is open".
 
 ## Releases
 
@@ -31,7 +35,7 @@ is under "What is closed and what is open".
 | 1.0 | 31e1ab0 | `v1.0` (06663f5) | r8 | SIGNOFF PASS on a database built in steps over several commits; not repeated from one commit |
 | 1.0.1 | d45c939 | `v1.0.1` (4cf1816) | r13 | r13 gave SIGNOFF PASS, but a second `make signoff` of 4cf1816 from an empty build gave SIGNOFF FAIL on the record check alone (`excepted_endpoints: 1626, recorded as 1636`), because the flow did not repeat (runs/r14_repeatability.rst). 1.0.1 is therefore not counted as signed off. |
 | 1.0.2 | 4c9fda3 | `v1.0.2` (4c9fda3) | r15 | SIGNOFF PASS; a rebuild gives the same stage digests (runs/stage_digests.txt), but sign-off has not been run on the rebuild |
-| 1.1 | | | | not released: the ECO passes its function checks, and its whole sign-off run (r16) is recorded in runs/ |
+| 1.1 | 117f869 (ECO on 1.0.2) | none | r16 | not released: r16 gave SIGNOFF PASS for the ECO on r15's base, but one `make signoff` of one commit from an empty build, which now signs off both, has not been run |
 
 ## Targets
 
@@ -132,14 +136,17 @@ Closed:
   nets it may change.
 
 Open:
-- Release 1.1 is not released. RESULT_R16 A single `make signoff` from an
-  empty build of one commit, which now signs off the base and the ECO side
-  by side, has not been run; neither have the release bars on the ECO
-  configuration (`signoff run signoff/cre_eco.toml --release`), the ECO's
-  hand-off views (`make eco-views eco-views-check`) or the stuck-bit runs on
-  the patched netlists in such a run. doc/integration.rst keeps the figures
-  of release 1.0 (r8) and does not yet describe what the chip sees change in
-  release 1.1.
+- Release 1.1 is not released. r16 signed off the ECO on r15's base, but a
+  single `make signoff` from an empty build of one commit, which now signs
+  off the base and the ECO side by side, has not been run, and neither have
+  the release bars on the ECO configuration (`signoff run
+  signoff/cre_eco.toml --release`). The ECO's views were written and read
+  back from r16 (`make eco-views eco-views-check`), but doc/integration.rst
+  keeps most figures of release 1.0 (r8).
+- The ECO gives the new cone's gate on `u_input.beat_valid` a load of its
+  own, and that net is routed again as a whole, so the worst setup path,
+  from `u_input.beat_valid_reg` to line SRAM 1, lost 44 ps (+0.350 to
+  +0.306 ns at slow).
 - A BIST request sampled one cycle after the first beat of a frame starts
   BIST beside the frame in releases 1.0 to 1.0.2, because the engine's idle
   flag is registered. doc/interface.rst forbids the request in that cycle
