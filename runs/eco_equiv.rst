@@ -70,8 +70,11 @@ no partition.
 
 Not covered by this run:
 
-- The final eco/bist_entry.patch. The check has to be repeated once it and
-  ``eco-source`` land, with ``ECO_EQUIV_SOURCE`` left at its default.
+- The run above used the draft. ``make eco-equiv`` was repeated on the
+  committed eco/bist_entry.patch through ``eco-source`` (commit 3fde98b,
+  and again in the CI run of 43eb38a) and printed the same last line:
+  ``ECO EQUIV PASS 1 changed as expected (u_frame_ctrl.engine_idle), 610 of
+  611 partitions proved equivalent``.
 - Clock pins are not compared, because both strategies step every flip-flop
   on each cycle. A register moved to another clock or clock gate would not
   be seen here, but a change to a clock gate's enable would, since each
@@ -80,4 +83,4 @@ Not covered by this run:
 - The SRAMs and clock gates are black boxes, so only their input pins are
   compared.
 - The gate tree is read with the frozen design.json's file list, so a file
-  that the ECO added would be left out. The draft patch adds none.
+  that the ECO added would be left out. The patch adds none.
