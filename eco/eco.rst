@@ -193,6 +193,24 @@ passed on the final views: scan shift through all 8 chains, the X check on
 the patched RTL, the clock report with the SRAM leads, and the floorplan
 and fence check. ``make eco-views-check`` passed.
 
+The whole configuration was then run on the same build. Its first run was
+stopped from outside after 39 minutes, while the DRC deck ran, to free the
+machine for r16; a second run took the checks that had not finished.
+Together:
+
+* Passed: design, size, structure, crossings, equiv, frozen, placement,
+  macros, grid, routing, antenna, power, ir (0.123% on VDD, 0.105% on VSS),
+  drc (862 rules, 0 markers), lvs, every timing check, and the four faults.
+* Failed: bench, coverage and gatesim, each on the run ``test=bist`` alone,
+  whose expected frames follow the frozen RTL. The trial had the RTL change
+  only, not the patched bench.
+* rtl failed in the second run, with 583 registers unmatched behind four
+  registers of the RTL that synthesis merged (``rotate_select[0]``,
+  ``[3]``, ``[6]`` and ``u_window.slice_early``), while the machine also
+  ran another sign-off. Run alone on the same files it passed in 216 s.
+  The cause of the failure under load was not found.
+* Not run: mutants and record.
+
 On release 1.0.2
 ----------------
 

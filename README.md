@@ -185,6 +185,10 @@ Open:
   `u_fine_scale`), the SRAMs are black boxes in LVS and DRC, density is not
   checked, equivalence and the RTL comparison hold `scan_en` at 0, and the
   scan outputs are not compared.
+- In a trial of the ECO on release 1.0.1's database, sign-off's rtl check
+  failed once while another sign-off shared the machine (583 registers
+  unmatched behind four merged registers) and passed when run alone; the
+  cause was not found (eco/eco.rst). It passed in r15 and r16.
 - The stuck-bit runs hold the fault only during BIST, so the effect of a
   stuck bit on frames is not simulated, and they start from zero rather than
   from random states.
