@@ -157,7 +157,7 @@ eco-views-check: $(ECO_VIEW_FILES)
 ECO_DESIGN ?= eco/design.json
 
 ECO_CHECKS := \
-	"SCAN_NETLIST=$(ECO_RESULTS)/6_final.v python3 scripts/scan_shift.py" \
+	"SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(ECO_RESULTS)/checks/scan_shift python3 scripts/scan_shift.py" \
 	"X_DESIGN=$(ECO_DESIGN) X_WORK=$(ECO_RESULTS)/checks/x_after_reset python3 scripts/x_after_reset.py" \
 	"for mode in func shift; do CLOCK_DATABASE=$(ECO_RESULTS)/6_final.odb CLOCK_MODE=\$$mode CLOCK_REPORT=$(ECO_REPORTS)/clock_\$$mode.txt $(OPENROAD) scripts/clock_report.tcl || exit 1; done" \
 	"CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl"

@@ -11,7 +11,7 @@ FAULT_CHAIN = 3
 
 netlist = Path(os.environ.get("SCAN_NETLIST", "build/checks/cre_place.v"))
 fault = os.environ.get("SCAN_SHIFT_FAULT", "")
-work = Path("build/checks/scan_shift")
+work = Path(os.environ.get("SCAN_WORK", "build/checks/scan_shift"))
 library = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
 sram = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -97,7 +97,25 @@ says = "X CHECK FAIL m_axis_tvalid"
 
 [[fault]]
 name = "cut_scan_chain"
-build = "SCAN_NETLIST=build/eco/6_final.v SCAN_SHIFT_FAULT=cut python3 scripts/scan_shift.py"
-command = "SCAN_NETLIST=build/eco/6_final.v python3 scripts/scan_shift.py"
+build = "SCAN_NETLIST=build/eco/6_final.v SCAN_WORK=build/eco/checks/scan_shift SCAN_SHIFT_FAULT=cut python3 scripts/scan_shift.py"
+command = "SCAN_NETLIST=build/eco/6_final.v SCAN_WORK=build/eco/checks/scan_shift python3 scripts/scan_shift.py"
 says = "SCAN SHIFT FAIL chain 3"
 needs = ["build/eco/6_final.v"]
+
+# The reach of the patch: a further change to the flush count, beyond the
+# registers listed in eco/changed_registers.txt, must be reported.
+[[fault]]
+name = "eco_wider_change"
+build = "patch -p1 --batch --forward -d build/eco/src < tests/faults/eco_wider_change.patch"
+command = "make eco-equiv ECO_EQUIV_SOURCE="
+says = "ECO EQUIV FAIL unexpected register u_frame_ctrl.flush_count"
+needs = ["build/eco/src/rtl/cre_frame_ctrl.sv"]
+
+# The BIST fail path: with the fail flags of line SRAMs 3 and 4 swapped, a
+# stuck bit in line SRAM 3 must be reported on the wrong flag.
+[[fault]]
+name = "bist_flags_swapped"
+build = "patch -p1 --batch --forward -d build/eco/src < tests/faults/bist_flags_swapped.patch"
+command = "python3 scripts/bist_fault.py --levels rtl --srams 3 --tree build/eco/src"
+says = "gives bist_fail 10, expected 08"
+needs = ["build/eco/src/rtl/cre.sv"]
