@@ -10,7 +10,7 @@ ECO_ENV := RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) THREADS=$(THREADS) TMPD
 # Registers whose next state the patch changes, one a line.
 ECO_REGISTERS ?= eco/changed_registers.txt
 
-.PHONY: eco-synth eco-patch eco-route eco-final eco-views eco-views-only eco-views-check eco-checks eco-signoff
+.PHONY: eco-synth eco-patch eco-route eco-final eco-views eco-views-only eco-views-check eco-checks eco-signoff eco-stage-digests
 
 # Run an ECO stage with its log in build/eco/logs.
 define run_eco_stage
@@ -178,3 +178,12 @@ eco-signoff: eco-final
 		bash -c "$$command" || { echo "FAILED: $$command"; failed=1; }; \
 	done; \
 	exit $$failed
+
+# STAGE DIGESTS
+# The ECO's stage databases, dumped and digested as the flow's are (make
+# stage-digests). ECO_DIGESTS_REFERENCE names a recorded table to compare with.
+ECO_DIGESTS_REFERENCE ?=
+
+eco-stage-digests:
+	python3 scripts/stage_digests.py $(ECO_RESULTS) $(ECO_RESULTS)/digests/stage_digests.txt --eco --jobs $(THREADS) \
+		$(if $(ECO_DIGESTS_REFERENCE),--compare $(ECO_DIGESTS_REFERENCE))

@@ -8,9 +8,11 @@ from pathlib import Path
 # STAGES
 # The databases of the flow in build order. The synthesized netlist is
 # compared by its sorted lines.
-STAGES = ["1_synth.v", "2_floorplan.odb", "2_scan.odb", "2_pdn.odb", "3_place_global.odb", "3_place.odb",
-          "4_1_cts.odb", "4_cts.odb", "5_route_global.odb", "5_route.odb", "5_eco_1.odb", "5_eco.odb",
-          "5_clean.odb", "6_final.odb"]
+# The ECO's stages (build/eco) are a second list, chosen by --eco.
+FLOW_STAGES = ["1_synth.v", "2_floorplan.odb", "2_scan.odb", "2_pdn.odb", "3_place_global.odb", "3_place.odb",
+               "4_1_cts.odb", "4_cts.odb", "5_route_global.odb", "5_route.odb", "5_eco_1.odb", "5_eco.odb",
+               "5_clean.odb", "6_final.odb"]
+ECO_STAGES = ["synth/1_synth.v", "1_patch.odb", "2_route.odb", "6_final.odb"]
 
 
 def fail(message):
@@ -56,7 +58,9 @@ parser.add_argument("results", type=Path)
 parser.add_argument("output", type=Path)
 parser.add_argument("--compare", type=Path)
 parser.add_argument("--jobs", type=int, default=4)
+parser.add_argument("--eco", action="store_true", help="the ECO's stages in place of the flow's")
 arguments = parser.parse_args()
+STAGES = ECO_STAGES if arguments.eco else FLOW_STAGES
 
 present = [arguments.results / stage for stage in STAGES if (arguments.results / stage).exists()]
 if not present:
