@@ -70,10 +70,11 @@ base-signoff: final gds
 
 # The base and the ECO are signed off side by side once the base's GDS
 # exists, each with SIGNOFF_CORES, and each log is printed when both end.
+# Each half is a subshell of its own, so that both start at once.
 signoff: final gds
 	@mkdir -p build/release
-	@$(MAKE) base-signoff > build/release/base.log 2>&1; echo $$? > build/release/base.rc & \
-	$(MAKE) eco-signoff > build/release/eco.log 2>&1; echo $$? > build/release/eco.rc & \
+	@($(MAKE) base-signoff > build/release/base.log 2>&1; echo $$? > build/release/base.rc) & \
+	($(MAKE) eco-signoff > build/release/eco.log 2>&1; echo $$? > build/release/eco.rc) & \
 	wait; \
 	for part in base eco; do echo "==== $$part"; cat build/release/$$part.log; done; \
 	for part in base eco; do test "$$(cat build/release/$$part.rc)" = 0 || { echo "FAILED: $$part"; failed=1; }; done; \
