@@ -211,5 +211,7 @@ Five faults were found and the plan was changed before the work began.
        passes only by its margins.
      - Repeatability comes first. The flow fix makes the base a new release
        of the same RTL, and each stage's digest is kept in runs/.
-     - r14 (two runs of one commit to global route, equal at every stage) and
-       ``make stage-digests`` against the released table
+     - r14 (two runs of one commit to global route, equal at every stage),
+       ``make stage-digests`` against the released table, and r17, whose
+       base equals r15 at all 14 stages and whose ECO equals r16 at its four
+       stages (``make eco-stage-digests``)

@@ -7,11 +7,13 @@ and what the block leaves to the chip. The ports and their behaviour are
 specified in the interface specification, and the floorplan and clock plan in
 the specification's "Floorplan and clocking".
 
-Each figure names its run. Most are from r8, the release candidate (commit
-31e1ab0, database 6_final.odb with SHA-256 82e3eec0), and from the views
-that ``make views`` and ``make views-check`` wrote from it with the scripts
-committed beside these notes, and from the sign-off of r8. The sign-off
-status of the release run is given in the README and in runs/.
+Each figure names its run. They come from r17, the release run of release
+1.1 (commit 3913100): one ``make signoff`` from an empty build, which built
+the base release 1.0.2 with the frozen flow and the ECO of release 1.1 on its
+final database, and signed off both. The views are the ones that ``make
+eco-views`` wrote from r17's ECO database with the scripts committed beside
+these notes, read back by ``make eco-views-check``. The sign-off status of
+each release is given in the README and in runs/.
 
 Changes since release 1.0.1
 ---------------------------
@@ -22,46 +24,63 @@ so the flow now gives the same database from every build of its commit. Its
 database is a new implementation, so every view changes in content: the
 cells of the channels and everything placed, built and routed after them.
 The ports, pin shapes and pin order, the outline, the supply straps and the
-SRAM places are those of 1.0.1, as the floorplan is built before the
-change. The figures of r15 (README, runs/r15_release_1_0_2.rst) replace
-those of r13. The views were not rebuilt from r15, so the view figures
-below are still r8's.
+SRAM places are those of 1.0.1, as the floorplan is built before the change.
 
 Release 1.1 is an ECO on the database of 1.0.2. It adds one gate and the
 copied cone of one register (``u_frame_ctrl.engine_idle``), 23 cells in all,
 beside that register, and routes only their nets again, with the
-neighbouring nets that the router moves. Ports, pins, outline, placement of
-every other cell and the clock tree stay as in 1.0.2, so the chip sees a
-change only in the timing views (Liberty and SPEF) and the netlist, besides
-the function described in the interface specification (BIST). The ECO's
-views are written with sign-off's RC factors (capacitance times 1.12 at
-slow and 0.88 at fast) by ``make eco-views``. They were written from the
-ECO run r16 on r15's database and read back by ``make eco-views-check``
-(pass), and sign-off moved 72 nets of r16 against r15. Release 1.1 has not
-yet been built by one run of one commit, so none of its view figures is
-given here.
+neighbouring nets that the router moves (72 nets in all against 1.0.2, as
+sign-off counts them in r17). Ports, pins, outline, the placement of every
+other cell and the clock tree stay as in 1.0.2. Against 1.0.1 the chip
+therefore sees:
+
+====================================  ===========================================================
+view                                  change from release 1.0.1
+====================================  ===========================================================
+``cre.lef``                           none: the r17 file equals r13's byte for byte
+``cre_slow.lib``, ``cre_fast.lib``    new arc values, from the 1.0.2 database with the ECO's
+                                      nets, extracted with sign-off's capacitance factors (1.12
+                                      at slow, 0.88 at fast) in place of the frozen flow's 1.11
+                                      and 0.89
+``cre.v``, ``cre_pg.v``               new netlist: 1.0.2's channel cells and repairs, and the
+                                      ECO's 23 cells; the ports are unchanged
+``cre_slow.spef``, ``cre_fast.spef``  new parasitics, with the factors above
+``cre.gds``                           new placement and routing inside the outline; the pins,
+                                      the supply straps and the SRAM places are unchanged
+``cre_func.sdc``, ``cre_shift.sdc``   none: equal to r13's
+function                              a BIST request sampled in the cycle after a frame's first
+                                      beat is held until the frame and its flush end (interface
+                                      specification, BIST), where 1.0 to 1.0.2 start BIST
+                                      beside the frame
+====================================  ===========================================================
+
+Every figure below is r17's unless it names another run. r17's ECO gives
+the same database as r16, the ECO run on the first build of 1.0.2 (r15), and
+its base the same stage digests as r15.
 
 Views
 -----
 
-``make views`` writes the hand-off views into build/views from
-build/cre/6_final.odb and build/cre/6_final.gds. It depends on the final
-stage and the GDS, as ``make gds`` does, and remakes only what changed.
-``make views-only`` writes them from the databases already in build/cre
-without remaking any stage, and ``make views-check`` reads them back (see
-Read-back below). None of the views is committed.
+The views of release 1.1 are those of its ECO database. ``make eco-views``
+writes them into build/eco/views from build/eco/6_final.odb and
+build/eco/6_final.gds, after the ECO's stages, and ``make eco-views-check``
+reads them back (see Read-back below). ``make views`` and ``make
+views-check`` do the same for the base database of release 1.0.2, into
+build/views. Both remake only what changed, and ``make views-only`` writes
+the base's views from the databases already in build/cre without remaking
+any stage. None of the views is committed.
 
 ====================  ==========  ==================================================================
-file                  size (r8)   content
+file                  size (r17)  content
 ====================  ==========  ==================================================================
-``cre.gds``           70.6 MB     the merged GDS that sign-off reads, with the kit's cells and SRAMs
+``cre.gds``           70.7 MB     the merged GDS that sign-off reads, with the kit's cells and SRAMs
 ``cre.lef``           20.9 kB     abstract: outline, 93 signal pins, VDD and VSS on TopMetal1, obstructions on Metal1 to Metal5
 ``cre_slow.lib``      74.2 kB     timing model at 1.08 V, 125 C
 ``cre_fast.lib``      74.2 kB     timing model at 1.32 V, -40 C (SRAMs at their -55 C view)
 ``cre.v``             7.1 MB      final netlist without supply pins, filler cells left out
-``cre_pg.v``          8.9 MB      the same netlist with VDD and VSS on every cell
-``cre_slow.spef``     55.8 MB     extracted parasitics for the slow corner
-``cre_fast.spef``     55.8 MB     extracted parasitics for the fast corner
+``cre_pg.v``          9.0 MB      the same netlist with VDD and VSS on every cell
+``cre_slow.spef``     55.9 MB     extracted parasitics for the slow corner
+``cre_fast.spef``     55.9 MB     extracted parasitics for the fast corner
 ``cre_func.sdc``      2.0 kB      the block's functional constraints, as sign-off reads them
 ``cre_shift.sdc``     1.6 kB      the block's scan shift constraints, as sign-off reads them
 ====================  ==========  ==================================================================
@@ -85,10 +104,11 @@ How each view is made:
   would mix into the clock arcs.
 * The SPEF is extracted with the platform's ``rcx_patterns.rules`` in each
   corner's session. The rules hold the nominal corner only, so the
-  capacitance, to ground and coupling, is scaled to the corner's RC as the
-  flow and sign-off time it: by 1.11 in ``cre_slow.spef`` (maximum RC) and
-  by 0.89 in ``cre_fast.spef`` (minimum RC). The resistance is the
-  extracted one in both.
+  capacitance, to ground and coupling, is scaled to the corner's RC as
+  sign-off states it: by 1.12 in ``cre_slow.spef`` (maximum RC) and by 0.88
+  in ``cre_fast.spef`` (minimum RC), in the ECO's own scripts
+  (eco/common.tcl). The resistance is the extracted one in both. The base's
+  views from ``make views`` keep the frozen flow's 1.11 and 0.89.
 * The constraints are copied unchanged. Both source the sign-off command's
   sdc.tcl, which sets the port delays against the mean clock arrival at the
   block's registers. They are for timing the block alone, with its netlist
@@ -122,9 +142,9 @@ east edge, and clock, reset, scan, BIST and status on the south edge with
 side.
 
 The table below is generated by scripts/views_pin_table.py from
-build/views/cre_pins.txt, which flow/views_abstract.tcl writes from the final
-database (r8). Positions are the centres of the pin shapes. The pins have not
-moved since r5.
+build/eco/views/cre_pins.txt, which flow/views_abstract.tcl writes from the
+final database (r17's ECO). Positions are the centres of the pin shapes. The
+pins have not moved since r5: the r17 list equals r13's.
 
 ================  ===  =====  ======  ========  =======
 pin               dir  side   layer   x (um)    y (um)
@@ -228,8 +248,8 @@ Supplies
 --------
 
 The block's supply pins are its TopMetal1 straps. They run north to south over
-the whole outline, including the SRAMs, from y = 0 to 1,609.86 um (r8,
-build/views/cre_straps.txt).
+the whole outline, including the SRAMs, from y = 0 to 1,609.86 um (r17,
+build/eco/views/cre_straps.txt, equal to r13's).
 
 =====  ======  =========  ===========  ===================  ===================
 net    straps  width      pitch        first strap (x, um)  last strap (x, um)
@@ -252,14 +272,15 @@ strap should be crossed by its net, because the block's drop was analysed with
 every strap fed.
 
 The specification allows 2% static drop per rail, and the drops of the chip
-and the block add. Sign-off of r8 gives the block 0.119% on VDD and 0.085% on
-VSS, with every TopMetal1 pin taken as an ideal source, so these are the
-block's own share. That leaves the chip 1.88% on VDD and 1.92% on VSS from its
+and the block add. The ECO's sign-off in r17 gives the block 0.122% on VDD
+and 0.086% on VSS, with every TopMetal1 pin taken as an ideal source, so
+these are the block's own share. That leaves the chip 1.87% on VDD and 1.91%
+on VSS from its
 pads down to the block's TopMetal1 straps. If the chip feeds each strap only
 at a few TopVia2 crossings, the current runs further along TopMetal1 and the
 block's share grows, so the chip's analysis should then include the block's
-straps. The block draws 82.8 mW at typical in the workload run (r8
-sign-off), of which 26.7 mW is clock.
+straps. The block draws 82.8 mW at typical in the workload run (r17, the
+ECO's sign-off), of which 26.7 mW is clock.
 
 Clock
 -----
@@ -267,62 +288,63 @@ Clock
 ``clk`` enters at the south edge and drives one tree inside the block. The
 insertion delay below is the mean clock arrival at the block's 5,931 register
 clock pins, measured from an ideal edge at the pin (build/views/check, block
-timing with the model's constraints and the r8 SPEF). The SRAM clock pins are
+timing with the model's constraints and the r17 SPEF). The SRAM clock pins are
 clocked earlier on purpose, so the earliest sink is an SRAM.
 
 ==============================================  ==============  ==============
-figure (r8)                                     slow            fast
+figure (r17)                                    slow            fast
 ==============================================  ==============  ==============
-mean register arrival, from the pin             2.090 ns        0.976 ns
-registers, earliest to latest (from the pin)    1.756 to 2.603  0.832 to 1.196
-Liberty ``min_clock_tree_path`` (rise)          1.195 ns        0.589 ns
-Liberty ``max_clock_tree_path`` (rise)          2.634 ns        1.216 ns
-mean arrival behind the sign-off test driver    2.145 ns        0.997 ns
+mean register arrival, from the pin             2.138 ns        0.939 ns
+registers, earliest to latest (from the pin)    1.786 to 2.666  0.792 to 1.157
+Liberty ``min_clock_tree_path`` (rise)          1.257 ns        0.561 ns
+Liberty ``max_clock_tree_path`` (rise)          2.697 ns        1.177 ns
+mean arrival behind the sign-off test driver    2.194 ns        0.959 ns
 ==============================================  ==============  ==============
 
 The block's port budgets count from the mean arrival at its registers, so the
 chip's tree must deliver ``clk`` to the pin earlier than the clock at the
-neighbouring registers by the mean, 2.090 ns at slow and 0.976 ns at fast,
+neighbouring registers by the mean, 2.138 ns at slow and 0.939 ns at fast,
 plus whatever the chip's own driver at the pin adds. The Liberty's clock tree
 path arcs give the earliest and latest sink instead, and neither is the mean.
-A tree builder that balances against the minimum (an SRAM) is 0.90 ns off at
-slow, and against the maximum 0.54 ns. The insertion should therefore be
+A tree builder that balances against the minimum (an SRAM) is 0.88 ns off at
+slow, and against the maximum 0.56 ns. The insertion should therefore be
 given to the chip's tree builder as the mean. The test driver row is what
 sign-off measures with its sg13g2_buf_2 on the clock port, for reference.
-The flow's clock report of r8 (reports/clock_func.txt, the block's own
-constraints with that driver) gives 2.145 ns at slow and 0.973 ns at fast.
-It agrees at slow and reads 24 ps less at fast. We have not traced that
-difference.
+The ECO's clock report of r17 (build/eco/reports/clock_func.txt, the
+block's own constraints with that driver) gives 2.189 ns at slow and
+0.962 ns at fast, within 5 ps of that row. In r8 the flow's report read
+24 ps less at fast than the read-back; that difference was not traced and
+does not appear in r17.
 
 The tolerance of that balance comes from the block's worst port slacks under
-its sign-off constraints (the sign-off column of the r8 read-back table):
+its sign-off constraints (the sign-off column of the r17 read-back table):
 
 =====================  ===============================  =======  ==============================
 port group             the block's mean may be          by up    limited by
 =====================  ===============================  =======  ==============================
-pixel input (west)     later than HDR merge's clock     0.074    hold at fast
-pixel input (west)     earlier than HDR merge's clock   1.500    setup at slow
-pixel output (east)    earlier than demosaic's clock    0.147    hold at fast
-pixel output (east)    later than demosaic's clock      3.833    setup at slow
+pixel input (west)     later than HDR merge's clock     0.075    hold at fast
+pixel input (west)     earlier than HDR merge's clock   1.478    setup at slow
+pixel output (east)    earlier than demosaic's clock    0.142    hold at fast
+pixel output (east)    later than demosaic's clock      3.828    setup at slow
 =====================  ===============================  =======  ==============================
 
 The hold limit at the pixel input is the tightest figure between the block
-and its pixel neighbours. Only the hold of the control inputs at fast, 0.059 ns
+and its pixel neighbours. Only the hold of the control inputs at fast, 0.065 ns
 at a scan input, is tighter, and the scan inputs come from the chip's test
 logic. The block's input paths were repaired for hold against a minimum input
 delay of 0 ns from the mean, so the chip should not let the block's registers
 arrive later than the HDR merge output registers at the fast corner.
 
-As the block sees them, the port budgets are (r8, sign-off constraints):
+As the block sees them, the port budgets are (r17, sign-off constraints):
 
 ====================  ======================================  ====================  ====================
 port group            constraint                              slow setup slack      fast hold slack
 ====================  ======================================  ====================  ====================
-pixel input           input delay 5.4 ns max, 0 ns min        +1.500 ns             +0.074 ns
-pixel output          output delay 2.9 ns max, 0 ns min       +3.833 ns             +0.147 ns
-control input         ``bist_start``, ``scan_in``, 50%        +1.340 ns             +0.059 ns
-control output        BIST, status, ``scan_out``, 50%         +2.842 ns             +0.108 ns
-``rst_n``             max delay 8.33 ns, no hold check        +5.612 ns
+pixel input           input delay 5.4 ns max, 0 ns min        +1.478 ns             +0.075 ns
+pixel output          output delay 2.9 ns max, 0 ns min       +3.828 ns             +0.142 ns
+control input         ``bist_start``, ``scan_in``, 50%        +0.843 ns             +0.065 ns
+control output        BIST, status, ``scan_out``, 50%         +2.810 ns             +0.106 ns
+``rst_n``             max delay 8.33 ns, no hold check        +5.555 ns
 ====================  ======================================  ====================  ====================
 
 Reset
@@ -335,7 +357,7 @@ stages, so the chip needs no timing relation between ``rst_n`` and ``clk`` at
 the pin. The first beat the block accepts is the one sampled at the third
 rising edge of ``clk`` after ``rst_n`` rises (interface specification,
 Reset). The block bounds the path from the pin to the synchronizer by one
-period (8.33 ns) and uses 2.72 ns of it at slow (r8). ``rst_n`` has no hold
+period (8.33 ns) and uses 2.78 ns of it at slow (r17). ``rst_n`` has no hold
 check. In scan test ``test_mode`` bypasses the synchronizer and ``rst_n``
 resets the registers directly.
 
@@ -347,8 +369,8 @@ by placement. A chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``,
 and shifts at 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` high.
 ``test_mode`` bypasses the reset synchronizer and ``scan_en`` holds every
 clock gate open, so scan controls every flop. In functional
-operation both are 0. The chain lengths were counted in the final netlist of
-r8 by scripts/scan_shift.py, which also shifted a pattern through each chain.
+operation both are 0. The chain lengths were counted in the ECO's final
+netlist of r17 by scripts/scan_shift.py, which also shifted a pattern through each chain.
 
 =====  ======  =====  ======  =====  ======  =====  ======  =====  ======
 chain  flops   chain  flops   chain  flops   chain  flops   total
@@ -382,9 +404,9 @@ What the block leaves to the chip
 ---------------------------------
 
 * Metal fill. The block carries no fill on any layer, and the kit's density
-  rules were not run on it (the sign-off DRC of r8 ran without them). The
-  chip fills over the block in its own GDS, with the block's shapes in view, and checks density
-  there.
+  rules were not run on it (the sign-off DRC of r17 ran without them). The
+  chip fills over the block in its own GDS, with the block's shapes in view,
+  and checks density there.
 * TopMetal2, over the whole outline, and TopMetal1 between the block's
   straps. The abstract blocks Metal1 to Metal5 and puts no obstruction on
   TopMetal1, so the chip's router can use the space between the straps.
@@ -392,7 +414,7 @@ What the block leaves to the chip
   of its 48 signal inputs, ``clk`` included, has a sg13g2_antennanp diode
   beside its first gate (the port buffer, or the root buffer of the clock
   tree), placed before global routing (specification, "Floorplan and
-  clocking"). The r8 netlist has all 48. The abstract still carries no
+  clocking"). The r17 netlist has all 48. The abstract still carries no
   antenna figures, so the chip's antenna check sees neither the block's
   gates nor its diodes. The chip needs no diode of its own for the block's
   inputs.
@@ -400,8 +422,9 @@ What the block leaves to the chip
 Read-back
 ---------
 
-``make views-check`` (scripts/views_check.py) reads the LEF, both Liberty
-files and a generated top of one instance (build/views/check/cre_top.v, every
+``make eco-views-check`` (scripts/views_check.py) reads the LEF, both
+Liberty files and a generated top of one instance
+(build/eco/views/check/cre_top.v, every
 port tied through) into OpenROAD, with the pixel budgets of the
 specification at 8.33 ns. The neighbours are a virtual clock whose source
 latency is the block's mean insertion at that corner, and ``clk`` is
@@ -410,47 +433,48 @@ further sessions, one a corner, with the same SPEF and with the model's
 constraints or its own. The script fails if a group is timed in one and not
 the other, or misses its budget at the top.
 
-Worst slack of each port group in ns, r8 database and views (the read-back
-ended with VIEWS CHECK PASS):
+Worst slack of each port group in ns, r17's ECO database and views (the
+read-back ended with VIEWS CHECK PASS):
 
 ==============  =====  ======  ========  =====  =======  =====  ===========  ===========
 group           check  corner  sign-off  block  nominal  top    top-nominal  top-block
 ==============  =====  ======  ========  =====  =======  =====  ===========  ===========
-pixel input     setup  slow    1.500     1.547  1.802    1.831  +0.029       +0.284
-pixel input     hold   fast    0.074     0.072  0.189    0.208  +0.019       +0.136
-pixel output    setup  slow    3.833     3.833  3.897    3.869  -0.028       +0.036
-pixel output    hold   fast    0.147     0.148  0.158    0.171  +0.013       +0.023
-control input   setup  slow    1.340     1.388  1.704    1.734  +0.030       +0.346
-control input   hold   fast    0.059     0.056  0.165    0.184  +0.019       +0.128
-control output  setup  slow    2.842     2.842  2.893    2.864  -0.029       +0.022
-control output  hold   fast    0.108     0.109  0.117    0.141  +0.024       +0.032
-``rst_n``       setup  slow    5.612     5.708  5.821    8.091  +2.270       +2.383
+pixel input     setup  slow    1.478     1.526  1.786    1.814  +0.028       +0.288
+pixel input     hold   fast    0.075     0.072  0.185    0.205  +0.020       +0.133
+pixel output    setup  slow    3.828     3.828  3.892    3.865  -0.027       +0.037
+pixel output    hold   fast    0.142     0.144  0.154    0.166  +0.012       +0.022
+control input   setup  slow    0.843     0.893  1.236    1.264  +0.028       +0.371
+control input   hold   fast    0.065     0.063  0.157    0.177  +0.020       +0.114
+control output  setup  slow    2.810     2.810  2.863    2.835  -0.028       +0.025
+control output  hold   fast    0.106     0.108  0.116    0.138  +0.022       +0.030
+``rst_n``       setup  slow    5.555     5.653  5.769    8.076  +2.307       +2.423
 ==============  =====  ======  ========  =====  =======  =====  ===========  ===========
 
 "sign-off" is the block with constraints/cre_func.sdc (test driver
 sg13g2_buf_2 on every input), "block" the same without the driver, which is
 what the models were written from, and "nominal" the block without the 5%
 derates. "top" is the top of one instance with the models. Setup at fast and
-hold at slow agree in the same way and are in build/views/check/readback.txt.
-The script marks a row where the top and the nominal block differ by more
-than 30 ps. At r8 these are the reset rows and three control rows at slow,
-setup and hold of the control inputs (30 ps each, just above the limit
-before rounding) and hold of the control outputs (35 ps).
+hold at slow agree in the same way and are in
+build/eco/views/check/readback.txt. The script marks a row where the top and
+the nominal block differ by more than 30 ps. In r17 these are the two reset
+rows and three hold rows at slow: pixel input (31 ps), control input (31 ps)
+and control output (32 ps).
 
-We found three causes for the differences.
+The differences have three causes, found in the read-back of r8 and
+unchanged in r17.
 
 * The timing models carry no derate. ``write_timing_model`` sets the
   derates aside while it measures, so each arc is nominal. Against the
-  nominal block the top agrees within 35 ps, while against the derated block
-  the inputs read 0.13 to 0.35 ns better at the top. On an input path the
+  nominal block the top agrees within 32 ps, while against the derated block
+  the inputs read 0.11 to 0.37 ns better at the top (r17). On an input path the
   late derate lengthens the reference register's clock and the data path and
   the early derate shortens the capturing register's clock, and no
   reconvergence credit is given between them. On an output path the launching
   clock and the reference register's clock are both late, so the derate
-  mostly cancels (2 to 52 ps). The chip should take the block's sign-off
-  slacks above as binding and keep 0.35 ns of margin on the block's input
-  arcs at slow and 0.14 ns on its hold arcs at fast.
-* The remaining 13 to 35 ps is the reference register. The block's port
+  mostly cancels (1 to 50 ps in r17). The chip should take the block's
+  sign-off slacks above as binding and keep 0.37 ns of margin on the block's
+  input arcs at slow and 0.14 ns on its hold arcs at fast.
+* The remaining 12 to 32 ps (r17) is the reference register. The block's port
   delays count from one register near the mean
   (``u_exp2.lookup_meta[8]_reg`` at slow in r8), whose clock arrives at
   2.060 ns in the early and 2.119 ns in the late analysis even without
@@ -458,7 +482,7 @@ We found three causes for the differences.
   one or the other, and the top the mean.
 * The reset arc means nothing at the top. The block bounds ``rst_n`` by
   ``set_max_delay -ignore_clock_latency``, which the model turns into a setup
-  arc against ``clk`` with the clock tree inside it, so the top's 8.091 ns is
+  arc against ``clk`` with the clock tree inside it, so the top's 8.076 ns is
   not a budget. The chip times ``rst_n`` as in Reset above.
 
 With an ideal clock at the top, OpenSTA takes each model arc's clock tree
@@ -476,16 +500,26 @@ Open items
 * No timing model is written for the scan shift mode.
 * The abstract has no antenna figures (gate or diffusion area on its pins),
   although the block now protects its inputs with diodes.
+* ``make antenna-report`` (the kit's antenna deck with per-layer
+  connectivity, beyond sign-off's antenna check) finds one input gate of
+  line SRAM 1 (``u_line_store.u_line_1``), 45 um inside its ``A_ADDR[5]``
+  pin, at a cumulative ratio of 239.5 at Metal2 against 200, in the GDS of
+  release 1.0.2 (r15) and of the ECO (r16); r13's GDS had no finding. The
+  net (driven by ``channel_0_foot_1076``, which also feeds line SRAM 0)
+  carries four antenna diodes, and a trace of the GDS shapes from that gate
+  through Metal1 and Metal2 reaches the contacts of one of them
+  (``ANTENNA_63``, beside the pin), so the deck copy should have counted it
+  at Metal2. Whether the finding is the layout's or the copied deck's was
+  not settled. Sign-off's antenna check and the kit's own deck pass.
 * The block's IR drop share was measured with every TopMetal1 strap fed over
   its whole length. A chip grid on TopMetal2 with a given pitch has not been
   analysed with the block.
-* The corner SPEF files scale the nominal extraction's capacitance by 1.11
-  and 0.89, which is how the flow times sign-off's maximum and minimum RC
-  corners; their resistance is nominal. The factors were fitted to
-  sign-off's loads on r10's worst path (within 2%); sign-off's own corner
-  check states 1.12 and 0.88 (r13). The views thus read about 1% less
-  capacitance than sign-off at slow and 1% more at fast, on the optimistic
-  side of setup and of hold. The kit's OpenRCX rules for the
+* The corner SPEF files of release 1.1 scale the nominal extraction's
+  capacitance by sign-off's 1.12 and 0.88; their resistance is nominal. The
+  frozen flow, and the base's views from ``make views``, keep 1.11 and 0.89,
+  which were fitted to sign-off's loads on r10's worst path (within 2%) and
+  read about 1% less capacitance than sign-off at slow and 1% more at fast,
+  on the optimistic side of setup and of hold. The kit's OpenRCX rules for the
   maximum corner, which its LibreLane configuration leaves commented out,
   read r10's worst path at -7.97 ns, against -0.12 ns at sign-off, and are
   not used.

@@ -219,6 +219,17 @@ The same stages on r15's database (release 1.0.2) found the same cones
 for the whole configuration: 23 cells added, 0 removed, moved or resized,
 72 nets rerouted (runs/r16_eco_bist_entry.rst).
 
+In the release run
+------------------
+
+r17, one ``make signoff`` from an empty build of 3913100, built the base
+and this ECO and signed off both. The ECO's four stage databases equal
+r16's section by section (runs/eco_stage_digests.txt), its sign-off gave
+the same figures, and the release bars (``signoff run
+signoff/cre_eco.toml --release``) passed on the same database
+(runs/r17_release_1_1.rst). The rtl check passed in every run of the
+configuration after the trial above.
+
 How to run
 ----------
 

@@ -186,6 +186,18 @@ each run is in the file named in the first column.
      - 61,951
      - 948,514
 
+   * - `r17_release_1_1.rst`_
+     - 3913100
+     - one ``make signoff`` from an empty build: base and ECO, whole sign-off of both: SIGNOFF PASS (release 1.1); release bars on the ECO
+     - +0.306 (base +0.350)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 61,951 (base 61,926)
+     - 948,514 (base 948,332)
+
+.. _r17_release_1_1.rst: r17_release_1_1.rst
 .. _r16_eco_bist_entry.rst: r16_eco_bist_entry.rst
 .. _r14_repeatability.rst: r14_repeatability.rst
 .. _r15_release_1_0_2.rst: r15_release_1_0_2.rst
@@ -211,11 +223,16 @@ The layout picture ``cre_layout.png`` is drawn by ``make layout-picture``
 picture ``cre_congestion.png`` by ``make congestion-picture``
 (scripts/congestion_picture.py) from the global-route database. Each caption
 names the run and database it comes from. ``signoff.csv`` holds the figures
-of the last whole sign-off run of each configuration (r15 for ``cre``, r16 for ``cre_eco``), written by ``signoff run signoff/cre.toml
---record`` (``make signoff SIGNOFF_FLAGS=--record``); the record check
-compares later runs with it.
+of the last whole sign-off run of each configuration (r17 for ``cre`` and
+``cre_eco``, whose figures equal r15's and r16's), written by ``signoff run
+signoff/cre.toml --record`` and its ECO twin (``make signoff
+SIGNOFF_FLAGS=--record``); the record check compares later runs with it.
 
 ``stage_digests.txt`` holds the digest of each section of each stage
-database of the release 1.0.2 build (r15), and ``r14_stage_digests.txt``
-those of r14's two runs of 4c9fda3 to global route. Both are written by
-``make stage-digests`` (scripts/stage_digests.py and scripts/stage_dump.py).
+database of the release 1.0.2 build (r15, equalled by r17), and
+``r14_stage_digests.txt`` those of r14's two runs of 4c9fda3 to global
+route. Both are written by ``make stage-digests`` (scripts/stage_digests.py
+and scripts/stage_dump.py). ``eco_stage_digests.txt`` holds those of the
+ECO's four stages in r17 (``make eco-stage-digests``), and
+``ECO_DIGESTS_REFERENCE=runs/eco_stage_digests.txt`` compares a later ECO
+build with them.

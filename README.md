@@ -10,23 +10,26 @@ six line stores and two ping-pong statistics banks.
 
 ![Block layout](runs/cre_layout.png)
 
-Release 1.0.2 is signed off. It is the frozen RTL of release 1.0.1 built by
-a flow that now repeats: its sign-off run, r15, is one empty build of commit
-4c9fda3 (tag `v1.0.2`) taken through `make signoff`, and gives **SIGNOFF
-PASS** at level `cre` with every own check passing on the final views (scan
-shift through every chain, the X check, the clock report with the SRAM
-leads, and the floorplan and fence check). A second build of the same commit
-at the same thread counts gives the same database at every one of the 14
-stages, from synthesis to the final database, and a GDS that KLayout finds
-equal (runs/r15_release_1_0_2.rst). The figures below come from r15.
+Release 1.1 is signed off. Its release run, r17, is one `make signoff` from
+an empty build of commit 3913100 (tag `v1.1`). It built the base, release
+1.0.2, with the frozen flow, signed it off, applied release 1.1's ECO to the
+base's final database (eco/eco.rst) and signed that off, and gave **SIGNOFF
+PASS** for both configurations, `cre` (the base) and `cre_eco` (release
+1.1), with every own check passing on both sets of final views (scan shift
+through every chain, the X check, the clock report with the SRAM leads, and
+the floorplan and fence check). The release bars on the ECO configuration
+(`signoff run signoff/cre_eco.toml --release`) pass on the same database,
+and the ECO's views were written and read back (`make eco-views
+eco-views-check`). r17's base gives the stage digests of r15 at all 14
+stages, and its ECO those of r16 at all four ECO stages
+(runs/r17_release_1_1.rst). The figures below come from r17.
 
-Release 1.1, a functional ECO on the 1.0.2 database that holds a BIST
-request one cycle after a frame's first beat (eco/eco.rst), is not released
-yet. Its ECO run r16 on r15's database gives **SIGNOFF PASS** for its own
-configuration (`signoff/cre_eco.toml`), with 23 cells added, none removed,
-moved or resized, 72 nets rerouted, setup +0.306 ns at slow and every own
-check passing (runs/r16_eco_bist_entry.rst). What a release still needs is
-under "What is closed and what is open".
+Release 1.1 is release 1.0.2 with one functional ECO: a BIST request
+sampled one cycle after a frame's first beat is held until the frame and its
+flush end, where 1.0 to 1.0.2 start BIST beside the frame (eco/bist_entry.rst,
+doc/interface.rst). The ECO adds 23 cells, removes, moves and resizes none,
+and leaves the base's ports, pins, outline, placement and clock tree as they
+were; sign-off counts 72 nets routed again.
 
 ## Releases
 
@@ -34,18 +37,25 @@ under "What is closed and what is open".
 |---|---|---|---|---|
 | 1.0 | 31e1ab0 | `v1.0` (06663f5) | r8 | SIGNOFF PASS on a database built in steps over several commits; not repeated from one commit |
 | 1.0.1 | d45c939 | `v1.0.1` (4cf1816) | r13 | r13 gave SIGNOFF PASS, but a second `make signoff` of 4cf1816 from an empty build gave SIGNOFF FAIL on the record check alone (`excepted_endpoints: 1626, recorded as 1636`), because the flow did not repeat (runs/r14_repeatability.rst). 1.0.1 is therefore not counted as signed off. |
-| 1.0.2 | 4c9fda3 | `v1.0.2` (4c9fda3) | r15 | SIGNOFF PASS; a rebuild gives the same stage digests (runs/stage_digests.txt), but sign-off has not been run on the rebuild |
-| 1.1 | 117f869 (ECO on 1.0.2) | none | r16 | not released: r16 gave SIGNOFF PASS for the ECO on r15's base, but one `make signoff` of one commit from an empty build, which now signs off both, has not been run |
+| 1.0.2 | 4c9fda3 | `v1.0.2` (4c9fda3) | r15, r17 | SIGNOFF PASS in r15; r17, an empty build of 3913100 whose flow is 4c9fda3's, rebuilt the same database (equal stage digests) and gave SIGNOFF PASS again for `cre` |
+| 1.1 | 3913100 (base 1.0.2 and its ECO) | `v1.1` (3913100) | r17 | SIGNOFF PASS for `cre` and for `cre_eco`, every own check passing on both, release bars passing on `cre_eco`; r16, the same ECO on r15's base, gave the same ECO database |
+
+Commits after 3913100 change documents, records, the stage digest tool, the
+CI tool check and the `make signoff` recipe, which ran r17's two halves one
+after the other instead of side by side (fixed in a9efc92); none changes a
+flow, ECO or sign-off input.
 
 ## Targets
 
-Figures come from r15, `make signoff` with `SIGNOFF_FLAGS=--record` on
-commit 4c9fda3 (runs/r15_release_1_0_2.rst, runs/signoff.csv) unless a row
-names another source. The testbench figures are from the same run.
+Figures are release 1.1's, from the ECO's sign-off in r17, `make signoff`
+with `SIGNOFF_FLAGS=--record` on commit 3913100 (runs/r17_release_1_1.rst,
+runs/signoff.csv), unless a row names another source; "base" gives the
+base's figure from the same run where it differs. The testbench figures are
+those of the patched design in the same run.
 
 | target | specification | measured |
 |---|---|---|
-| setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns | 8.33 ns, WNS >= 0 | +0.350 ns, TNS 0; typical +1.975, fast +2.233 |
+| setup at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns | 8.33 ns, WNS >= 0 | +0.306 ns (base +0.350), TNS 0; typical +1.975, fast +2.232 (base +2.233) |
 | hold at every corner, 50 ps | >= 0 | slow +0.192, typical +0.130, fast +0.083 ns |
 | scan shift mode, 25 MHz | timed | setup +0.725 ns at slow, hold +0.083 ns at fast |
 | slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in both modes (sign-off counts antenna diodes as capacitance, not as fanout) |
@@ -56,17 +66,17 @@ names another source. The testbench figures are from the same run.
 | throughput | 2000 pixels per 1000 input-beat cycles | 2000 (bench `workload`) |
 | centre-to-output latency | <= 24 cycles | 22 (bench `workload`) |
 | outline | width = 1.6 x height, 46% start utilization | 2575.68 x 1609.86 um (1.600), 46.07% |
-| final utilization | | 53.0%: 948,332 um2 of cells and 1,200,819 um2 of SRAMs in a core of 4,057,144 um2 |
+| final utilization | | 53.0%: 948,514 um2 of cells (base 948,332) and 1,200,819 um2 of SRAMs in a core of 4,057,144 um2 |
 | global route | no overflow before detailed routing | 0 congested edges, 0 overflow (runs/cre_congestion.png) |
 | signal wire over the SRAMs | none needed | 5,357 um routed in 16 nets, all on Metal5 (r5: 90,706 um; r13: 4,860 um in 15 nets) |
 | static IR drop per rail | <= 2% | 0.12% VDD, 0.09% VSS, fed over all TopMetal1 pins, so the block's share only |
 | signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals Metal2 to Metal5, none on TopMetal1 or TopMetal2 |
-| routing, DRC, LVS | clean | 0 router violations; DRC 0 markers (862 KLayout rules; sign-off does not check density); LVS clean, 208,574 instances, 62,271 nets and 95 ports compared (SRAMs as black boxes) |
+| routing, DRC, LVS | clean | 0 router violations; DRC 0 markers (862 KLayout rules; sign-off does not check density); LVS clean, 208,598 instances, 62,294 nets and 95 ports compared (base 208,574 and 62,271; SRAMs as black boxes) |
 | SRAMs | eight 512x64 | eight RM_IHPSG13_1P_512x64_c2_bm_bist, 1,200,819 um2 |
-| cells | about 32,000 (estimate) | 47,255 synthesized, 61,926 placed (runs/cells.rst); 948,332 um2 of cells after routing |
+| cells | about 32,000 (estimate) | 47,247 synthesized from the patched RTL (base 47,255), 61,951 placed (base 61,926; runs/cells.rst); 948,514 um2 of cells after routing |
 | scan | full scan, 8 chains | 8 chains of 741 to 743 flops, shifted end to end on the final netlist |
 | power | | 82.8 mW on the workload at typical |
-| layer density (kit deck, `make density-report`) | kit minimums | r13, not run on r15: not met without fill: Activ 30.8% (35), Metal1 25.4%, Metal2 15.7%, Metal3 18.5%, Metal4 17.6%, Metal5 5.3% (35), TopMetal1 11.5%, TopMetal2 0% (25); fill is left to the chip |
+| layer density (kit deck, `make density-report`) | kit minimums | r16's ECO GDS (r13's figures to the rounding): not met without fill: Activ 30.8% (35), Metal1 25.4%, Metal2 15.7%, Metal3 18.5%, Metal4 17.6%, Metal5 5.3% (35), TopMetal1 11.5%, TopMetal2 0% (25); fill is left to the chip |
 
 ## What is closed and what is open
 
@@ -100,16 +110,22 @@ Closed:
   after each weak driver on a long wire of a failing path, and hold repair;
   `make signoff` runs it, the own checks and the whole sign-off from an empty
   build.
-- Hand-off views by `make views`: GDS, LEF abstract, Liberty at slow and
-  fast, netlists, SPEF and SDC, read back into a one-instance top by
-  `make views-check`.
+- Hand-off views: GDS, LEF abstract, Liberty at slow and fast, netlists,
+  SPEF and SDC, read back into a one-instance top. Release 1.1's come from
+  its ECO database (`make eco-views eco-views-check`, r17), the base's from
+  `make views views-check`; doc/integration.rst gives r17's figures.
 - Own checks: floorplan, fences and scan targets, scan shift through every
   chain, no unknown control output after reset, clock arrivals with the SRAM
   leads; each fails on its planted fault.
-- A flow that repeats at fixed thread counts: two empty builds of one commit
-  give equal sorted dumps of every stage (runs/r14_repeatability.rst,
-  runs/r15_release_1_0_2.rst), and `make stage-digests` compares a build with
-  the digests of the release build (runs/stage_digests.txt).
+- A flow that repeats at fixed thread counts: empty builds of one flow give
+  equal sorted dumps of every stage (runs/r14_repeatability.rst,
+  runs/r15_release_1_0_2.rst, runs/r17_release_1_1.rst), and `make
+  stage-digests` and `make eco-stage-digests` compare a build with the
+  digests of the release build (runs/stage_digests.txt,
+  runs/eco_stage_digests.txt).
+- Release 1.1 signed off by one `make signoff` from an empty build of one
+  commit (r17): SIGNOFF PASS for the base and for the ECO, every own check
+  passing on both, and the release bars passing on the ECO.
 - The release 1.1 change, made as an ECO on the frozen design: the RTL and
   testbench patch (eco/bist_entry.patch, applied to a copy by
   `make eco-source`), its note of cause and fix (eco/bist_entry.rst), the
@@ -125,7 +141,8 @@ Closed:
   turn stuck during BIST, from the bench side, and checks that `bist_fail`
   flags that SRAM alone and that the engine then behaves as specified. It
   passes 27 of 27 runs with the frozen bench at RTL and on r15's netlists,
-  and finds no miss in the frozen RTL.
+  and with the patched bench at RTL and on the ECO's netlists (r16), and
+  finds no miss in the frozen RTL.
 - The ECO script (eco/eco.rst): the fan-in cone of each changed register is
   copied from the resynthesized patched RTL into a copy of the base database
   by register and port name, joined to the old logic by one gate whose
@@ -136,13 +153,11 @@ Closed:
   nets it may change.
 
 Open:
-- Release 1.1 is not released. r16 signed off the ECO on r15's base, but a
-  single `make signoff` from an empty build of one commit, which now signs
-  off the base and the ECO side by side, has not been run, and neither have
-  the release bars on the ECO configuration (`signoff run
-  signoff/cre_eco.toml --release`). The ECO's views were written and read
-  back from r16 (`make eco-views eco-views-check`), but doc/integration.rst
-  keeps most figures of release 1.0 (r8).
+- In r17 the two halves of `make signoff` ran one after the other, because
+  the recipe put only part of each half in the background; the recipe was
+  fixed after the run (a9efc92) and has not run a release since.
+- The release bars were run on the ECO configuration only, not on the
+  base's.
 - The ECO gives the new cone's gate on `u_input.beat_valid` a load of its
   own, and that net is routed again as a whole, so the worst setup path,
   from `u_input.beat_valid_reg` to line SRAM 1, lost 44 ps (+0.350 to
@@ -160,9 +175,16 @@ Open:
   left to the chip (doc/integration.rst).
 - The abstract LEF carries no antenna figures on its pins; the block puts a
   diode beside the first gate of each signal input instead
-  (doc/integration.rst). The kit's antenna deck with per-layer connectivity
-  (`make antenna-report`) finds no gate over its limit in r13's GDS; it was
-  not run on r15.
+  (doc/integration.rst).
+- The kit's antenna deck with per-layer connectivity (`make
+  antenna-report`, a report beyond sign-off's antenna check) finds one gate
+  inside line SRAM 1, on its `A_ADDR[5]` input, at a cumulative ratio of
+  239.5 at Metal2 against 200, in the GDS of r15 (base) and of r16 (ECO);
+  it found none in r13's. A trace of the GDS shapes joins that gate's Metal2
+  island to one of the net's four antenna diodes, which the deck copy
+  should count, so whether the finding is the layout's or the deck copy's
+  was not settled (doc/integration.rst). Sign-off's antenna check and the
+  kit's own deck pass.
 - The IR figure is fed over all TopMetal1 pins, so it is the block's own
   share only. No chip grid has been analysed with the block.
 - The frozen flow scales its extracted capacitance by 1.11 at slow and 0.89
@@ -183,8 +205,10 @@ Open:
 - Notes that limit what sign-off's PASS covers: its RTL comparison rests on
   64 random runs of 20,000 cycles for 105 of 20,127 compare points (in
   `u_fine_scale`), the SRAMs are black boxes in LVS and DRC, density is not
-  checked, equivalence and the RTL comparison hold `scan_en` at 0, and the
-  scan outputs are not compared.
+  checked, equivalence and the RTL comparison hold `scan_en` at 0, the
+  scan outputs are not compared, and the release bars leave the kit's extra
+  DRC rules out at a release of over 10,000 cells (r17's `--record` runs of
+  both configurations ran them, with 0 markers).
 - In a trial of the ECO on release 1.0.1's database, sign-off's rtl check
   failed once while another sign-off shared the machine (583 registers
   unmatched behind four merged registers) and passed when run alone; the
@@ -218,9 +242,14 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
 | `make layout-picture`, `make congestion-picture` | the two pictures in runs/ |
 | `make cases` | regenerate tests/cases from the model |
 
-Release 1.0.2's run was made with `make signoff THREADS=8 ROUTE_THREADS=8
-SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` and took 2 hours 10 minutes to the
-GDS on a shared machine. The flow repeats only at fixed thread counts, so a
+Release 1.1's run, r17, was made with `make signoff THREADS=8
+ROUTE_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`. It took 1 hour 46
+minutes to the base's GDS, 1 hour 29 minutes for the base's sign-off, 27
+minutes for the ECO's stages and at most 2 hours 39 minutes for the ECO's sign-off
+(its end was not timed); in
+each sign-off most of the time is the kit's extra DRC rules, which
+`--release` leaves out at this size (the ECO's release bars took 40
+minutes). The flow repeats only at fixed thread counts, so a
 build that is to be compared with runs/stage_digests.txt must use THREADS=8
 and ROUTE_THREADS=8.
 `build/` holds every generated database and report and is not committed.
