@@ -197,7 +197,19 @@ each run is in the file named in the first column.
      - 61,951 (base 61,926)
      - 948,514 (base 948,332)
 
+   * - `r18_make_signoff.rst`_
+     - a9efc92
+     - one plain ``make signoff`` from an empty build, cut off by the machine's replacement: base SIGNOFF PASS with the record check (18 of 18); ECO verdict not read
+     - +0.350 (base)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - not read
+     - not read
+
 .. _r17_release_1_1.rst: r17_release_1_1.rst
+.. _r18_make_signoff.rst: r18_make_signoff.rst
 .. _r16_eco_bist_entry.rst: r16_eco_bist_entry.rst
 .. _r14_repeatability.rst: r14_repeatability.rst
 .. _r15_release_1_0_2.rst: r15_release_1_0_2.rst
