@@ -503,14 +503,20 @@ Open items
 * ``make antenna-report`` (the kit's antenna deck with per-layer
   connectivity, beyond sign-off's antenna check) finds one input gate of
   line SRAM 1 (``u_line_store.u_line_1``), 45 um inside its ``A_ADDR[5]``
-  pin, at a cumulative ratio of 239.5 at Metal2 against 200, in the GDS of
-  release 1.0.2 (r15) and of the ECO (r16); r13's GDS had no finding. The
-  net (driven by ``channel_0_foot_1076``, which also feeds line SRAM 0)
-  carries four antenna diodes, and a trace of the GDS shapes from that gate
-  through Metal1 and Metal2 reaches the contacts of one of them
-  (``ANTENNA_63``, beside the pin), so the deck copy should have counted it
-  at Metal2. Whether the finding is the layout's or the copied deck's was
-  not settled. Sign-off's antenna check and the kit's own deck pass.
+  pin, at a cumulative ratio of 239.5 at Metal2 against the kit's 200, in
+  the GDS of release 1.0.2 and of release 1.1 (r15, r16, and both of r19);
+  r13's GDS had no finding. The net (``net1076``, driven by
+  ``channel_0_foot_1076``, which also feeds line SRAM 0) carries four
+  antenna diodes, but at Metal2 the gate's island holds 47.9 um2 of Metal2
+  (13.93 um2 of it inside the SRAM) on 0.20 um2 of gate and no diffusion:
+  the driver and the diodes join it only at Metal3 (r19's report, which
+  gives each layer's areas). The flow's repair and OpenROAD's
+  ``check_antennas`` read the pin at 168.9, leaving out the SRAM's own
+  Metal2 that its LEF declares on the pin (``ANTENNAPARTIALMETALAREA``).
+  Sign-off's antenna check and the kit's own deck pass the net. The chip's
+  antenna check on the merged GDS may flag it; the repair, a diode joined
+  on Metal2 beside the pin or an earlier jump to Metal3, changes the block's
+  layout and is not part of release 1.1.
 * The block's IR drop share was measured with every TopMetal1 strap fed over
   its whole length. A chip grid on TopMetal2 with a given pitch has not been
   analysed with the block.

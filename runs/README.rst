@@ -208,8 +208,20 @@ each run is in the file named in the first column.
      - not read
      - not read
 
+   * - `r19_make_signoff.rst`_
+     - 50702d6
+     - one plain ``make signoff`` from an empty build, halves side by side: SIGNOFF PASS for base and ECO with the record check; release bars on both; views of both read back; stage digests equal r15's and r16's
+     - +0.306 (base +0.350)
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 61,951 (base 61,926)
+     - 948,514 (base 948,332)
+
 .. _r17_release_1_1.rst: r17_release_1_1.rst
 .. _r18_make_signoff.rst: r18_make_signoff.rst
+.. _r19_make_signoff.rst: r19_make_signoff.rst
 .. _r16_eco_bist_entry.rst: r16_eco_bist_entry.rst
 .. _r14_repeatability.rst: r14_repeatability.rst
 .. _r15_release_1_0_2.rst: r15_release_1_0_2.rst
@@ -236,12 +248,13 @@ picture ``cre_congestion.png`` by ``make congestion-picture``
 (scripts/congestion_picture.py) from the global-route database. Each caption
 names the run and database it comes from. ``signoff.csv`` holds the figures
 of the last whole sign-off run of each configuration (r17 for ``cre`` and
-``cre_eco``, whose figures equal r15's and r16's), written by ``signoff run
+``cre_eco``, whose figures equal r15's and r16's; r18's base and r19's
+plain runs, without ``--record``, passed the record check against it), written by ``signoff run
 signoff/cre.toml --record`` and its ECO twin (``make signoff
 SIGNOFF_FLAGS=--record``); the record check compares later runs with it.
 
 ``stage_digests.txt`` holds the digest of each section of each stage
-database of the release 1.0.2 build (r15, equalled by r17), and
+database of the release 1.0.2 build (r15, equalled by r17 and r19), and
 ``r14_stage_digests.txt`` those of r14's two runs of 4c9fda3 to global
 route. Both are written by ``make stage-digests`` (scripts/stage_digests.py
 and scripts/stage_dump.py). ``eco_stage_digests.txt`` holds those of the

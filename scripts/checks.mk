@@ -64,10 +64,13 @@ density-report:
 # counts a net's diffusion as protection at every layer once any layer joins
 # it. This copy, made at run time, counts it only at the layers where it is
 # already joined, and so shows a gate whose driver joins it only through a
-# higher metal. The three edits must each match, or the rule fails.
+# higher metal. The fourth edit adds to each item the diffusion, layer and
+# gate areas of the net at each layer, which the summary prints for the
+# first layer that fails. The edits must each match, or the rule fails.
 antenna-report:
 	@mkdir -p $(CHECKS)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|area(#{var}) / area)\"|area(#{var}) / area); put('d_#{ratio_name}', area(d)); put('a_#{ratio_name}', area(#{var})); put('g_#{ratio_name}', area)\"|" \
 		-e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" \
 		$(KIT_DECKS)/antenna.drc > $(CHECKS)/antenna_per_layer.drc
 	@test $$(diff $(KIT_DECKS)/antenna.drc $(CHECKS)/antenna_per_layer.drc | grep -c '^>') -eq 4

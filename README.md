@@ -24,6 +24,14 @@ eco-views-check`). r17's base gives the stage digests of r15 at all 14
 stages, and its ECO those of r16 at all four ECO stages
 (runs/r17_release_1_1.rst). The figures below come from r17.
 
+A plain `make signoff` (the command under Use, without `--record`) of
+commit 50702d6, which has release 1.1's flow, ECO and sign-off inputs, gives
+the same: r19 rebuilt both databases with r17's stage digests at every
+stage, and gave **SIGNOFF PASS** for `cre` and for `cre_eco` with the record
+check passing on both (18 of 18 figures against runs/signoff.csv), every own
+check passing on both, the release bars passing on both configurations, and
+both sets of views read back (runs/r19_make_signoff.rst).
+
 Release 1.1 is release 1.0.2 with one functional ECO: a BIST request
 sampled one cycle after a frame's first beat is held until the frame and its
 flush end, where 1.0 to 1.0.2 start BIST beside the frame (eco/bist_entry.rst,
@@ -38,18 +46,20 @@ were; sign-off counts 72 nets routed again.
 | 1.0 | 31e1ab0 | `v1.0` (06663f5) | r8 | SIGNOFF PASS on a database built in steps over several commits; not repeated from one commit |
 | 1.0.1 | d45c939 | `v1.0.1` (4cf1816) | r13 | r13 gave SIGNOFF PASS, but a second `make signoff` of 4cf1816 from an empty build gave SIGNOFF FAIL on the record check alone (`excepted_endpoints: 1626, recorded as 1636`), because the flow did not repeat (runs/r14_repeatability.rst). 1.0.1 is therefore not counted as signed off. |
 | 1.0.2 | 4c9fda3 | `v1.0.2` (4c9fda3) | r15, r17 | SIGNOFF PASS in r15; r17, an empty build of 3913100 whose flow is 4c9fda3's, rebuilt the same database (equal stage digests) and gave SIGNOFF PASS again for `cre` |
-| 1.1 | 3913100 (base 1.0.2 and its ECO) | `v1.1` (3913100) | r17 | SIGNOFF PASS for `cre` and for `cre_eco`, every own check passing on both, release bars passing on `cre_eco`; r16, the same ECO on r15's base, gave the same ECO database |
+| 1.1 | 3913100 (base 1.0.2 and its ECO) | `v1.1` (3913100) | r17, r19 | r17 (`--record`): SIGNOFF PASS for `cre` and for `cre_eco`, every own check passing on both, release bars passing on `cre_eco`; r19, a plain `make signoff` of 50702d6 (the same inputs): the same databases and SIGNOFF PASS for both with the record check, release bars passing on both; r16, the same ECO on r15's base, gave the same ECO database |
 
 Commits after 3913100 change documents, records, the stage digest tool, the
-CI tool check and the `make signoff` recipe, which ran r17's two halves one
-after the other instead of side by side (fixed in a9efc92); none changes a
-flow, ECO or sign-off input.
+CI tool check, the antenna report's summary and the `make signoff` recipe,
+which ran r17's two halves one after the other instead of side by side
+(fixed in a9efc92; r19 ran them side by side); none changes a flow, ECO or
+sign-off input.
 
 ## Targets
 
 Figures are release 1.1's, from the ECO's sign-off in r17, `make signoff`
 with `SIGNOFF_FLAGS=--record` on commit 3913100 (runs/r17_release_1_1.rst,
-runs/signoff.csv), unless a row names another source; "base" gives the
+runs/signoff.csv; r19's plain `make signoff` of 50702d6 gave every one of
+them again), unless a row names another source; "base" gives the
 base's figure from the same run where it differs. The testbench figures are
 those of the patched design in the same run.
 
@@ -76,6 +86,7 @@ those of the patched design in the same run.
 | cells | about 32,000 (estimate) | 47,247 synthesized from the patched RTL (base 47,255), 61,951 placed (base 61,926; runs/cells.rst); 948,514 um2 of cells after routing |
 | scan | full scan, 8 chains | 8 chains of 741 to 743 flops, shifted end to end on the final netlist |
 | power | | 82.8 mW on the workload at typical |
+| antenna ratio with each layer's own connectivity (kit deck, `make antenna-report`) | kit limit 200 at a gate without diffusion | not met at one gate: line SRAM 1's `A_ADDR[5]` input at 239.5 at Metal2, in r19's base and ECO GDS (open items); sign-off's antenna check: 0 nets |
 | layer density (kit deck, `make density-report`) | kit minimums | r16's ECO GDS (r13's figures to the rounding): not met without fill: Activ 30.8% (35), Metal1 25.4%, Metal2 15.7%, Metal3 18.5%, Metal4 17.6%, Metal5 5.3% (35), TopMetal1 11.5%, TopMetal2 0% (25); fill is left to the chip |
 
 ## What is closed and what is open
@@ -125,7 +136,10 @@ Closed:
   runs/eco_stage_digests.txt).
 - Release 1.1 signed off by one `make signoff` from an empty build of one
   commit (r17): SIGNOFF PASS for the base and for the ECO, every own check
-  passing on both, and the release bars passing on the ECO.
+  passing on both, and the release bars passing on the ECO. A plain `make
+  signoff` of a later commit with the same inputs (r19) reproduces it,
+  record check included, with both halves side by side and the release bars
+  passing on both configurations.
 - The release 1.1 change, made as an ECO on the frozen design: the RTL and
   testbench patch (eco/bist_entry.patch, applied to a copy by
   `make eco-source`), its note of cause and fix (eco/bist_entry.rst), the
@@ -153,11 +167,6 @@ Closed:
   nets it may change.
 
 Open:
-- In r17 the two halves of `make signoff` ran one after the other, because
-  the recipe put only part of each half in the background; the recipe was
-  fixed after the run (a9efc92) and has not run a release since.
-- The release bars were run on the ECO configuration only, not on the
-  base's.
 - The ECO gives the new cone's gate on `u_input.beat_valid` a load of its
   own, and that net is routed again as a whole, so the worst setup path,
   from `u_input.beat_valid_reg` to line SRAM 1, lost 44 ps (+0.350 to
@@ -176,15 +185,18 @@ Open:
 - The abstract LEF carries no antenna figures on its pins; the block puts a
   diode beside the first gate of each signal input instead
   (doc/integration.rst).
-- The kit's antenna deck with per-layer connectivity (`make
-  antenna-report`, a report beyond sign-off's antenna check) finds one gate
-  inside line SRAM 1, on its `A_ADDR[5]` input, at a cumulative ratio of
-  239.5 at Metal2 against 200, in the GDS of r15 (base) and of r16 (ECO);
-  it found none in r13's. A trace of the GDS shapes joins that gate's Metal2
-  island to one of the net's four antenna diodes, which the deck copy
-  should count, so whether the finding is the layout's or the deck copy's
-  was not settled (doc/integration.rst). Sign-off's antenna check and the
-  kit's own deck pass.
+- An antenna ratio over the kit's limit at one SRAM input, not repaired:
+  the kit's antenna deck with per-layer connectivity (`make
+  antenna-report`, a report beyond sign-off's antenna check) finds the
+  input gate of line SRAM 1 on its `A_ADDR[5]` pin at 239.5 at Metal2
+  against 200, in the GDS of r15, r16 and r19 (base and ECO); r13's had
+  none. At Metal2 the net holds 47.9 um2 of Metal2 on 0.20 um2 of gate and
+  no diffusion; its driver and its four antenna diodes join it only at
+  Metal3. The flow's antenna repair read the pin at 168.9, because
+  OpenROAD leaves out the 13.93 um2 of Metal2 inside the SRAM that its LEF
+  declares on the pin; sign-off's antenna check and the kit's own deck
+  pass the net. Repairing it changes the released layout
+  (runs/r19_make_signoff.rst, doc/integration.rst).
 - The IR figure is fed over all TopMetal1 pins, so it is the block's own
   share only. No chip grid has been analysed with the block.
 - The frozen flow scales its extracted capacitance by 1.11 at slow and 0.89
@@ -238,6 +250,7 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
 | `make stage-digests` | a sorted dump and digest of each stage database; `DIGESTS_REFERENCE=runs/stage_digests.txt` compares with the release build |
 | `make views` | the hand-off views in build/views from the final database; `make views-check` reads them back |
 | `make clock-report` | clock insertion delay, skew and SRAM leads per mode and corner |
+| `make antenna-report`, `make density-report` | the kit's antenna deck with each layer's own connectivity, and its density deck, on the GDS (`LAYOUT_GDS`, default build/cre/6_final.gds) |
 | `make field-wire` | signal wire over the SRAMs, by layer, on a routed or globally routed database |
 | `make layout-picture`, `make congestion-picture` | the two pictures in runs/ |
 | `make cases` | regenerate tests/cases from the model |
@@ -245,11 +258,15 @@ Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, the IHP SG13G2 kit in
 Release 1.1's run, r17, was made with `make signoff THREADS=8
 ROUTE_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`. It took 1 hour 46
 minutes to the base's GDS, 1 hour 29 minutes for the base's sign-off, 27
-minutes for the ECO's stages and at most 2 hours 39 minutes for the ECO's sign-off
-(its end was not timed); in
-each sign-off most of the time is the kit's extra DRC rules, which
-`--release` leaves out at this size (the ECO's release bars took 40
-minutes). The flow repeats only at fixed thread counts, so a
+minutes for the ECO's stages and at most 2 hours 39 minutes for the ECO's
+sign-off (its end was not timed), with the halves one after the other. r19,
+the same command without `--record` on a faster machine of the same kind,
+took 1 hour 43 minutes in all: 48 minutes to the base's GDS, then 41
+minutes for the base's sign-off beside 11 minutes of ECO stages and 41
+minutes of the ECO's sign-off. In each sign-off most of the time is the
+kit's extra DRC rules, which `--release` leaves out at this size (the
+release bars took 17 minutes for the base and 18 for the ECO in r19, 40
+for the ECO in r17). The flow repeats only at fixed thread counts, so a
 build that is to be compared with runs/stage_digests.txt must use THREADS=8
 and ROUTE_THREADS=8.
 `build/` holds every generated database and report and is not committed.
