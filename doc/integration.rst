@@ -511,8 +511,9 @@ Open items
   (13.93 um2 of it inside the SRAM) on 0.20 um2 of gate and no diffusion:
   the driver and the diodes join it only at Metal3 (r19's report, which
   gives each layer's areas). The flow's repair and OpenROAD's
-  ``check_antennas`` read the pin at 168.9, leaving out the SRAM's own
-  Metal2 that its LEF declares on the pin (``ANTENNAPARTIALMETALAREA``).
+  ``check_antennas`` read the pin at 168.9; the gap matches the SRAM's own
+  Metal2 that its LEF declares on the pin (``ANTENNAPARTIALMETALAREA``),
+  which they leave out.
   Sign-off's antenna check and the kit's own deck pass the net. The chip's
   antenna check on the merged GDS may flag it; the repair, a diode joined
   on Metal2 beside the pin or an earlier jump to Metal3, changes the block's

@@ -88,16 +88,16 @@ port registers' slow maximum of 2.411 ns)::
 The antenna finding at line SRAM 1
 ----------------------------------
 
-``make antenna-report``, the kit's antenna deck with each layer's own
-connectivity, whose report now also carries the gate, layer and diffusion
-areas of each layer's net (a fourth edit of the deck copy, from commit
-after 50702d6), was run on r19's ECO GDS with the make target, and on
-r19's base GDS with a copy of the deck made by hand, equal line for line to
-the one that the target writes. Both give the
-two gate polygons that r15's and r16's GDS gave, and settle the question that those
-records left open. ``make antenna-report LAYOUT_GDS=R19/eco/6_final.gds
-CHECKS=build/checks_eco``, with R19 standing for r19's build folder (the
-base's GDS, through the same deck run by hand, gives the same lines)::
+``make antenna-report`` runs the kit's antenna deck with each layer's own
+connectivity. Since r19 its report also carries, for each layer, the gate,
+layer and diffusion areas of the gate's net there (a fourth edit of the
+deck copy, made after 50702d6), and its summary prints them for the first
+failing layer. It was run with the make target on r19's ECO GDS (``make
+antenna-report LAYOUT_GDS=R19/eco/6_final.gds CHECKS=build/checks_eco``,
+R19 standing for r19's build folder), and on r19's base GDS through a copy
+of the deck made by hand, equal line for line to the target's. Both give
+the two gate polygons that r15's and r16's GDS gave, line for line the
+same, and settle the question that those records left open::
 
     gate polygon at 546.570 1209.975 um: cumulative ratio 239.5; Ant.b_Metal2, Ant.b_Metal3, Ant.b_Metal4, Ant.b_Metal5, Ant.b_TopMetal1, Ant.b_TopMetal2
         at Metal2: gate 0.20085 um2, Metal2 47.912 um2, diffusion 0 um2
@@ -111,17 +111,19 @@ net's diffusion has joined.
 
 At Metal2 the gate's net holds no diffusion at all: the driver
 ``channel_0_foot_1076`` and the net's four antenna diodes (9.48 um2 of
-diffusion with line SRAM 0's gate) join it only at Metal3. The earlier
+diffusion), and line SRAM 0's gate with them, join it only at Metal3. The earlier
 trace that placed ``ANTENNA_63`` on the Metal2 island was wrong. The
 finding is therefore the layout's: before Metal3 is made, 47.9 um2 of
 Metal2 hang on 0.20 um2 of gate, a ratio of 239.5 against the kit's 200.
 
 OpenROAD's ``check_antennas -net net1076`` on r19's final database reads
-the same pin at 168.87 at Metal2: it leaves out the 13.93 um2 of Metal2
-inside the SRAM that its LEF declares on the pin (``ANTENNAPARTIALMETALAREA
-13.9269 LAYER Metal2``), which is 69.3 of the ratio. The flow's antenna
-repair therefore saw no violation. Sign-off's antenna check reports 0 nets;
-how it counts a macro pin's partial area was not examined. The kit's own deck passes it because it
-counts a net's diffusion at every layer once any layer joins it. A fix
+the same pin at 168.87 at Metal2, against 238.55 for the deck's Metal2 term.
+The gap, 69.7, matches to within 0.4 the 69.3 that the SRAM's own Metal2
+gives, which its LEF declares on the pin (``ANTENNAPARTIALMETALAREA 13.9269
+LAYER Metal2`` over ``ANTENNAGATEAREA 0.20085``): OpenROAD, and with it the
+flow's antenna repair, leaves that area out, and so saw no violation.
+Sign-off's antenna check reports 0 nets; how it counts a macro pin's partial
+area was not examined. The kit's own deck passes the net because it counts
+a net's diffusion at every layer once any layer joins it. A fix
 (a diode joined on Metal2 beside the pin, or a jump to Metal3 nearer to it)
 is a change of the released layout and was not made here.

@@ -192,9 +192,9 @@ Open:
   against 200, in the GDS of r15, r16 and r19 (base and ECO); r13's had
   none. At Metal2 the net holds 47.9 um2 of Metal2 on 0.20 um2 of gate and
   no diffusion; its driver and its four antenna diodes join it only at
-  Metal3. The flow's antenna repair read the pin at 168.9, because
-  OpenROAD leaves out the 13.93 um2 of Metal2 inside the SRAM that its LEF
-  declares on the pin; sign-off's antenna check and the kit's own deck
+  Metal3. OpenROAD, and so the flow's antenna repair, reads the pin at
+  168.9: the gap matches the 13.93 um2 of Metal2 inside the SRAM that its
+  LEF declares on the pin, which OpenROAD leaves out; sign-off's antenna check and the kit's own deck
   pass the net. Repairing it changes the released layout
   (runs/r19_make_signoff.rst, doc/integration.rst).
 - The IR figure is fed over all TopMetal1 pins, so it is the block's own
