@@ -194,8 +194,8 @@ Open:
   no diffusion; its driver and its four antenna diodes join it only at
   Metal3. OpenROAD, and so the flow's antenna repair, reads the pin at
   168.9: the gap matches the 13.93 um2 of Metal2 inside the SRAM that its
-  LEF declares on the pin, which OpenROAD leaves out; sign-off's antenna check and the kit's own deck
-  pass the net. Repairing it changes the released layout
+  LEF declares on the pin, which OpenROAD leaves out. Sign-off's antenna
+  check and the kit's own deck pass the net. Repairing it changes the released layout
   (runs/r19_make_signoff.rst, doc/integration.rst).
 - The IR figure is fed over all TopMetal1 pins, so it is the block's own
   share only. No chip grid has been analysed with the block.
