@@ -5,16 +5,13 @@ SIGNOFF_FLAGS ?=
 export THREADS
 export TMPDIR := /tmp
 
-.PHONY: all test ci model-test cases bench early check-floorplan signoff base-signoff eco-function clean views stage-digests
+.PHONY: all test ci model-test cases bench early check-floorplan signoff clean views stage-digests
 
 all: place
 
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
-include eco/source.mk
-include eco/equiv.mk
-include eco/eco.mk
 
 # MODEL AND CASES
 model-test:
@@ -37,18 +34,10 @@ check-floorplan: place_global
 	CHECK_DATABASE=$(PLACED) openroad -exit -no_init scripts/check_floorplan.tcl
 
 # CONTINUOUS INTEGRATION
-ci: model-test bench place_global early check-floorplan scan-shift x-check eco-function
+ci: model-test bench place_global early check-floorplan scan-shift x-check
+	$(MAKE) bist-fault BIST_FAULT_LEVELS=rtl
 
 test: ci
-
-# ECO FUNCTION
-# The patched design's bench, the reach of the patch, and a stuck bit in
-# each SRAM during BIST at RTL, with the frozen and with the patched bench.
-eco-function: eco-source
-	signoff run signoff/cre_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco_bench
-	$(MAKE) eco-equiv
-	$(MAKE) bist-fault BIST_FAULT_LEVELS=rtl
-	$(MAKE) bist-fault BIST_FAULT_LEVELS=rtl BIST_FAULT_TREE=build/eco/src
 
 # RELEASE
 # The own checks run on the final views first. Each one's verdict is kept, so
@@ -60,25 +49,13 @@ FINAL_CHECKS := \
 	"CHECK_DATABASE=build/cre/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl" \
 	"signoff run signoff/cre.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)"
 
-base-signoff: final gds
+signoff: final gds
 	@failed=0; \
 	for command in $(FINAL_CHECKS); do \
 		echo "== $$command"; \
 		bash -c "$$command" || { echo "FAILED: $$command"; failed=1; }; \
 	done; \
 	exit $$failed
-
-# The base and the ECO are signed off side by side once the base's GDS
-# exists, each with SIGNOFF_CORES, and each log is printed when both end.
-# Each half is a subshell of its own, so that both start at once.
-signoff: final gds
-	@mkdir -p build/release
-	@($(MAKE) base-signoff > build/release/base.log 2>&1; echo $$? > build/release/base.rc) & \
-	($(MAKE) eco-signoff > build/release/eco.log 2>&1; echo $$? > build/release/eco.rc) & \
-	wait; \
-	for part in base eco; do echo "==== $$part"; cat build/release/$$part.log; done; \
-	for part in base eco; do test "$$(cat build/release/$$part.rc)" = 0 || { echo "FAILED: $$part"; failed=1; }; done; \
-	exit $${failed:-0}
 
 # STAGE DIGESTS
 # Each stage database of build/cre is dumped by content in sorted order, with

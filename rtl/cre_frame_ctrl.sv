@@ -328,7 +328,9 @@ module cre_frame_ctrl (
       end else if (drain_count != 5'd0) begin
         drain_count <= drain_count - 5'd1;
       end
-      engine_idle <= ~frame_active & ~flush_busy & (drain_count == 5'd0) & stats_idle;
+      // An accepted start of frame clears idle at once, because a BIST request
+      // sampled in the next cycle would otherwise start beside the frame.
+      engine_idle <= ~frame_active & ~sof_accept & ~flush_busy & (drain_count == 5'd0) & stats_idle;
     end
   end
 

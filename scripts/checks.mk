@@ -21,8 +21,7 @@ x-check:
 # BIST WITH A STUCK BIT
 # The bist run with one SRAM read bit stuck during BIST, for each SRAM, on
 # the RTL and both netlists. BIST_FAULT_TREE names the tree whose RTL, bench
-# and cases are used: build/eco/src (make eco-source) for the patched bench,
-# with BIST_FAULT_SYNTH and BIST_FAULT_FINAL set to its netlists.
+# and cases are used.
 BIST_FAULT_LEVELS ?= rtl synth final
 BIST_FAULT_SRAMS ?= 0 1 2 3 4 5 6 7
 BIST_FAULT_TREE ?= .

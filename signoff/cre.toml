@@ -70,3 +70,11 @@ build = "SCAN_NETLIST=build/cre/6_final.v SCAN_SHIFT_FAULT=cut python3 scripts/s
 command = "SCAN_NETLIST=build/cre/6_final.v python3 scripts/scan_shift.py"
 says = "SCAN SHIFT FAIL chain 3"
 needs = ["build/cre/6_final.v"]
+
+# The BIST fail path: with the fail flags of line SRAMs 3 and 4 swapped, a
+# stuck bit in line SRAM 3 must be reported on the wrong flag.
+[[fault]]
+name = "bist_flags_swapped"
+patch = "tests/faults/bist_flags_swapped.patch"
+command = "python3 scripts/bist_fault.py --levels rtl --srams 3"
+says = "gives bist_fail 10, expected 08"

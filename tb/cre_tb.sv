@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Folder of the case files, from where the bench runs
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module cre_tb;
 
   localparam logic [31:0] FNV_BASIS       = 32'h811C9DC5;
@@ -600,10 +605,10 @@ module cre_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    load_expected({"tests/cases/", test, ".expect"});
-    fd = $fopen({"tests/cases/", test, ".events"}, "r");
+    load_expected({`CASE_DIR, test, ".expect"});
+    fd = $fopen({`CASE_DIR, test, ".events"}, "r");
     if (fd == 0) begin
-      $display("BENCH FAIL cannot open tests/cases/%s.events", test);
+      $display("BENCH FAIL cannot open %s%s.events", `CASE_DIR, test);
       $finish;
     end
 

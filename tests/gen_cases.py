@@ -193,6 +193,13 @@ class Case:
         print(f"{self.name:10s} {len(self.frames):2d} output frames, about {self.cycles} cycles")
 
 
+def request_at(case, offset):
+    """A BIST request sampled offset cycles after the first beat of the next line."""
+    case.bist_at(max(offset, 0))
+    if offset < 0:
+        case.idle(-offset)
+
+
 def pixel_words(kind, seed, width, count):
     """Beats of a pattern line, as two 16-bit pixels a word."""
     return [int(value) for value in pattern(kind, seed, 1, width)[0].view(np.uint32)[:count]]
@@ -401,43 +408,51 @@ def bist():
     case.blanking()
     case.errors(0)
 
-    # request sampled with the first beat of a frame, which is refused
-    case.bist_at(0)
-    case.frame(0, 87, lines=4, model=False)
-    case.engine.bist()
-    case.errors(4)
-    case.wait_bist()
-    case.idle(20)
+    # A request from 3 cycles before the first beat of a frame up to that beat
+    # starts BIST, so the start of frame is refused and each of the four lines
+    # sent gives one error pulse.
+    for offset in range(-3, 1):
+        request_at(case, offset)
+        case.frame(0, 87, lines=4, model=False)
+        case.engine.bist()
+        case.errors(4)
+        case.wait_bist()
+        case.idle(20)
 
-    # request in the middle of a configuration line, which still commits
-    case.bist_at(5)
-    case.config(frame_width=256, frame_height=256, weight_fine=30, target_level=25000)
-    case.engine.bist()
-    case.wait_bist()
-    case.idle(20)
+    # A configuration line is refused in the same way, with one pulse. Each
+    # would set 384 x 256, so the next frame shows whether any committed.
+    for offset in range(-3, 1):
+        request_at(case, offset)
+        case.line(config_line_beats(replace(BASE, frame_width=384, frame_height=256,
+                                            weight_fine=offset + 10)))
+        case.engine.bist()
+        case.errors(1)
+        case.wait_bist()
+        case.idle(20)
     case.frame(0, 88)
     case.blanking()
 
-    # request two cycles after a start of frame, which waits for the frame and its flush
-    case.bist_at(2)
-    case.frame(0, 89)
-    case.engine.bist()
-    case.wait_bist()
-    case.idle(20)
-
-    # One cycle after a start of frame the engine still reads as idle, so BIST
-    # runs beside the frame. Lines 0 to 37 arrive before bist_done and rows up
-    # to 40 read them. The frame's statistics count as valid but are not
-    # specified, and so is the next frame's output.
-    case.bist_at(1)
-    case.engine.bist()
-    case.frame(0, 90, skip=41)
+    # A request 1 to 6 cycles after the first beat of a frame is held, and BIST
+    # runs after the frame and its flush. The frame at 1 cycle uses the
+    # statistics of the frame before, the others follow a BIST and are neutral.
+    # At beats 1 to 6 of a configuration line the line commits, and the next
+    # frame shows it.
+    for offset in range(1, 7):
+        request_at(case, offset)
+        case.frame(0, 130 + offset)
+        case.engine.bist()
+        case.errors(0)
+        case.wait_bist()
+        case.idle(20)
+        request_at(case, offset)
+        case.config(frame_width=256, frame_height=256, weight_fine=20 + 10 * offset,
+                    target_level=24000 + 500 * offset)
+        case.engine.bist()
+        case.wait_bist()
+        case.idle(20)
+    case.frame(0, 137)
     case.blanking()
     case.errors(0)
-    case.frame(0, 91, check=0)
-    case.blanking()
-    case.frame(0, 92)
-    case.blanking()
 
     # requests at the second and third edge after a reset, of which only the later is taken
     case.bist_at(4)
