@@ -206,7 +206,9 @@ module cre_frame_ctrl (
       row_next_mod6 <= '0;
       write_select <= '0;
     end else begin
-      if (sof_accept) begin
+      // A start-of-frame line of one beat is also a short line, and its error
+      // must end the frame that it starts.
+      if (sof_accept && !line_error) begin
         frame_active <= 1'b1;
       end else if (frame_done || line_error || sof_refused) begin
         frame_active <= 1'b0;

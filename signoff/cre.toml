@@ -43,6 +43,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis; the RTL declares the ports with scan_out tied low"
 
+# FURTHER BENCH RUNS
+# The bench of design.json holds its twelve runs, so the case of a one-beat
+# start-of-frame line runs as a further run of the same bench.
+[[extra_bench]]
+top = "cre_tb"
+files = ["tb/cre_tb.sv"]
+plusargs = ["+test=one_beat_sof"]
+timescale = "1ns/1ps"
+
 # OWN CHECKS
 [[fault]]
 name = "macro_turned"

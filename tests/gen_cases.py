@@ -653,7 +653,47 @@ def mixed():
     case.write()
 
 
-RUNS = [workload, largest, small, gaps, edges, stats, config, bist, early_sof, reset, errors, mixed]
+def one_beat_sof():
+    case = Case("one_beat_sof")
+    width, height = 256, 256
+    case.reset()
+    case.config(frame_width=width, frame_height=height)
+
+    # A start-of-frame line of one beat is a short line, so the frame it starts
+    # ends at once. Each later pixel line is a line in blanking with one pulse,
+    # and the next frame has no valid bank.
+    def one_beat_line(seed):
+        case.line(pixel_words(0, seed, width, 1), user=True)
+        case.engine.frame()
+        for y in range(1, height):
+            case.line(pixel_words(0, seed + y, width, width // 2))
+        case.errors(height)
+        case.blanking()
+
+    # in blanking, first after reset
+    one_beat_line(141)
+    case.frame(0, 142)
+    case.blanking()
+
+    # During a frame, 8 cycles after its line 99, while output row 96 still
+    # leaves. Its words already read leave with content not specified.
+    case.frame(0, 143, lines=100, check=96, most=97)
+    one_beat_line(144)
+    case.frame(0, 145)
+    case.blanking()
+
+    # during the flush, while flush row H-2 leaves
+    case.frame(0, 146, flush_done=False, check=height - 2, most=height - 1)
+    case.idle(230)
+    one_beat_line(147)
+    case.frame(0, 148)
+    case.blanking()
+    case.errors(0)
+    case.write()
+
+
+RUNS = [workload, largest, small, gaps, edges, stats, config, bist, early_sof, reset, errors, mixed,
+        one_beat_sof]
 
 
 def main():
