@@ -155,6 +155,9 @@ The plan for release 1.1, a repeatable flow and a functional ECO that holds
 a BIST request one cycle after a frame's first beat, was read against the
 requirements, the released design and the sign-off tool's documentation.
 Five faults were found and the plan was changed before the work began.
+The change is now part of the RTL and the flow builds it, so the ECO's
+scripts and the checks below that name them (E2 to E4, the ECO's half of E1
+and E5) run at commit 3913100 (tag ``v1.1``), not at later commits.
 
 .. list-table::
    :header-rows: 1

@@ -352,12 +352,19 @@ Reset
 
 ``rst_n`` is active low and enters the two-stage synchronizer
 ``u_reset_sync``. Its assertion clears both stages at once, and their output
-resets every register without waiting for a clock. Its release passes the two
-stages, so the chip needs no timing relation between ``rst_n`` and ``clk`` at
-the pin. The first beat the block accepts is the one sampled at the third
-rising edge of ``clk`` after ``rst_n`` rises (interface specification,
-Reset). The block bounds the path from the pin to the synchronizer by one
-period (8.33 ns) and uses 2.78 ns of it at slow (r17). ``rst_n`` has no hold
+resets every register without waiting for a clock. ``m_axis_*``,
+``status_error``, ``bist_done`` and ``bist_fail`` therefore change in
+mid-cycle when ``rst_n`` falls, so ``rst_n`` is the reset of both stream
+interfaces, as ARESETn is in AXI4-Stream. The chip asserts it only together
+with the reset of demosaic's input and of its own logic that samples
+``status_error``, ``bist_done`` and ``bist_fail``.
+
+The release passes the two stages. The block bounds the path from the pin to
+the synchronizer by one period (8.33 ns) and uses 2.78 ns of it at slow
+(r17). The chip releases ``rst_n`` synchronously to ``clk``, timed within that
+bound; the first beat accepted is then the one sampled at the third rising
+edge after the release (interface specification, Reset). A release with no
+timing relation to ``clk`` can make it the fourth. ``rst_n`` has no hold
 check. In scan test ``test_mode`` bypasses the synchronizer and ``rst_n``
 resets the registers directly.
 
@@ -394,9 +401,11 @@ idle (no frame, flush finished, statistics written) and then runs about
 10 x 512 operations.
 At the end ``bist_done`` rises and stays high until the next request.
 ``bist_fail[i]`` is 1 if SRAM ``i`` read a wrong value, bits 0 to 5 the line
-SRAMs and bits 6 and 7 the statistics banks. Lines that start while BIST is
-requested or running are discarded and flagged on ``status_error``, and
-pixels are accepted again from the first start of frame after ``bist_done``.
+SRAMs and bits 6 and 7 the statistics banks. A line that starts in
+blanking, or a start of frame, while BIST is requested or running is
+discarded and flagged on ``status_error``, and pixels are accepted again
+from the first start of frame after ``bist_done`` rises (one sampled at the
+edge where ``bist_done`` rises included).
 Both statistics banks are not valid after BIST, so the next frame uses the
 neutral statistics.
 

@@ -57,12 +57,14 @@ by itself from the line store (the flush), then writes the last statistics.
 The next start of frame must come at least ``3*W/2 + 256`` cycles after the
 last beat of the previous frame (minimum vertical blanking). At 1920 x 1280
 this is 3,136 cycles, and a frame with 8-cycle horizontal blanking then takes
-1,279 x 968 + 960 + 3,136 = 1,242,208 cycles, or 10.4 ms, inside the 16.7 ms of
+1,279 x 968 + 960 + 3,136 = 1,242,168 cycles, or 10.4 ms, inside the 16.7 ms of
 60 frames per second.
 
 Output rows leave in order, each as ``W/2`` back-to-back beats with ``tlast`` on
 the last. Output row ``y`` leaves while input row ``y+3`` arrives, and rows
-``H-3`` to ``H-1`` leave during the flush. The output beat with the pixels
+``H-3`` to ``H-1`` leave during the flush. Flush row ``H-3`` starts 31 cycles
+after the last beat of the frame is registered, and each later flush row
+follows the one before after 8 idle cycles. The output beat with the pixels
 ``4c`` and ``4c+1`` of row ``y`` leaves 22 cycles after the beat ``2c`` of input
 row ``y+3`` is registered (21 cycles after the read of the centre word, see
 the specification's stage budget), and the beat with pixels ``4c+2`` and
@@ -72,18 +74,21 @@ the specification's stage budget), and the beat with pixels ``4c+2`` and
 Reset
 -----
 
-``rst_n`` low clears every unit at once: the output stops in the cycle after
-the reset is asserted, any frame, flush or BIST is abandoned, both statistics
-banks become not valid, the pending and the active configuration return to
-their reset values, and ``bist_done`` and ``bist_fail`` clear. A configuration
-line that ended before the reset is therefore lost whether or not it had been
-committed. The reset is released through two flip-flops. The first input beat
-that is accepted is the one sampled at the third rising edge of ``clk`` after
-``rst_n`` rises; beats sampled at the first two edges are discarded without an
-error. That beat is taken as the first beat of a line, and the engine is in
+``rst_n`` low clears every unit at once: the outputs take their reset values
+as soon as ``rst_n`` falls, without a clock, any frame, flush or BIST is
+abandoned, both statistics banks become not valid, the pending and the active
+configuration return to their reset values, and ``bist_done`` and
+``bist_fail`` clear. A configuration line that ended before the reset is
+therefore lost whether or not it had been committed. The reset is released
+through two flip-flops. When ``rst_n`` is released synchronously to ``clk``,
+within the bound of the block's constraints, the first input beat that is
+accepted is the one sampled at the third rising edge of ``clk`` after
+``rst_n`` rises, and beats sampled at the first two edges are discarded
+without an error. A release with no timing relation to ``clk`` can make it the
+fourth. That beat is taken as the first beat of a line, and the engine is in
 vertical blanking, so it can be a configuration line or a start of frame. In
-the same way ``bist_start`` is ignored at the first two edges, and a request
-sampled at the third edge is taken.
+the same way, with a synchronous release, ``bist_start`` is ignored at the
+first two edges and a request sampled at the third edge is taken.
 
 A reset in the middle of a line makes the rest of that line arrive as a line
 in blanking without the configuration key, which is discarded and flagged.
@@ -123,14 +128,15 @@ case                                                                 outcome
 ===================================================================  ============================================================================================================================================================================================================================================================================================================================================================================================================
 configuration line, then a start of frame                            the frame uses the line's values (with the minimum horizontal blanking between them)
 line whose first beat has ``tuser`` and the key                      a start of frame, and the line is a pixel line: a configuration of 12 beats is a short line (line error), and nothing is committed
+start-of-frame line of one beat (``tuser`` and ``tlast`` together)   a start of frame and a short line of that frame on the same beat: one error event, and the frame ends at once as after any short line, so its bank stays not valid and each further pixel line before the next start of frame is a line in blanking
 configuration line during a frame                                    frame ends with a line error; the line is committed if valid; values apply at the next start of frame
 configuration line during the flush                                  committed if valid; the flush continues; values apply at the next start of frame
 two configuration lines before a frame                               the later one wins
-start of frame during the flush                                      early start of frame (see below for the end of the flush): error event, the flush stops (no further flush words are read, beats already read still leave with the new frame's configuration, so the last output row can end without ``tlast`` and its content is not specified), the stopped frame's bank stays not valid, and the new frame starts normally: pending configuration applied, banks swapped
+start of frame during the flush                                      early start of frame (see below for the end of the flush): error event, the flush stops (no further flush words are read, and beats already read still leave, with content not specified, so the last output row can end without ``tlast``), the stopped frame's bank stays not valid, and the new frame starts normally: pending configuration applied, banks swapped
 start of frame during a frame                                        the same as during the flush; the interrupted frame's output stops as for a line error
 start of frame while BIST is requested                               discarded with the rest of its line, error event; an active frame ends as after a line error, and a running flush continues
 start of frame after a line error                                    a normal start of frame; the bank written by the failed frame is not valid
-line shorter or longer than ``W/2`` beats                            line error at the ``tlast`` of a short line, or at beat ``W/2 - 1`` of a long line: error event, no further word of the frame is read (beats already read still leave, so the last output row can end without ``tlast``), no flush, the frame's bank stays not valid; the engine is then in blanking, so each further pixel line before the next start of frame is a line in blanking, discarded and flagged
+line shorter or longer than ``W/2`` beats                            line error at the ``tlast`` of a short line, or at beat ``W/2 - 1`` of a long line: error event, no further word of the frame is read (word ``c`` of the cut output row still leaves if beat ``2c+2`` of the line arrived, with its specified content if beat ``2c+3`` arrived too and no start of frame was taken before it left; no later word leaves, so the row ends without ``tlast``), no flush, the frame's bank stays not valid; the engine is then in blanking, so each further pixel line before the next start of frame is a line in blanking, discarded and flagged
 frame longer than ``H`` lines                                        the frame ends after ``H`` lines; each further line without ``tuser`` is a line in blanking: discarded and flagged unless it is a valid configuration line
 line in blanking without the key                                     discarded, error event
 reset in mid-line or mid-frame                                       see Reset
@@ -144,11 +150,10 @@ beat in the first accepted cycle                                     accepted as
 ``bist_start`` during a frame or flush                               the request is held; the frame and its flush complete; BIST starts when the engine is idle
 ``bist_start`` with the first beat of a frame                        the start of frame is refused as while BIST is requested (below), and BIST runs
 ``bist_start`` with the first beat of a configuration line           the line is refused as while BIST is requested (below): it is discarded with an error event and commits nothing, and BIST runs
-``bist_start`` one cycle after the first beat of a frame             release 1.1: held as during a frame. Releases 1.0 to 1.0.2: BIST starts at once, beside the frame (see BIST), and the host must not request BIST in this cycle
-``bist_start`` two or more cycles after the first beat of a frame    held as during a frame
+``bist_start`` one or more cycles after the first beat of a frame    held as during a frame (see BIST)
 ``bist_start`` while idle                                            BIST starts within 4 cycles
 ``bist_start`` in a configuration line begun before it               the line is committed if valid, because the rule is applied at its first beat
-lines while BIST is requested or running                             lines of the active frame are still taken; every line that starts in blanking is discarded with one error event, configuration lines included; pixels are accepted again from the first start of frame after ``bist_done`` rises
+lines while BIST is requested or running                             lines of the active frame are still taken; every line that starts in blanking is discarded with one error event, configuration lines included; pixels are accepted again from the first start of frame after ``bist_done`` rises (one sampled at the edge where ``bist_done`` rises included)
 ``bist_start`` while BIST runs                                       ignored
 change of frame size at a start of frame                             both banks not valid; the frame uses the neutral statistics
 ===================================================================  ============================================================================================================================================================================================================================================================================================================================================================================================================
@@ -182,34 +187,31 @@ Error events
 * an early start of frame (during a frame or the flush),
 * a line in blanking that does not start with the key,
 * a line that starts with the key and is not committed,
-* a line that starts while BIST is requested or running.
+* a line that starts in blanking, or a start of frame, while BIST is
+  requested or running.
 
-Two events in one cycle give one pulse.
+Two events in one cycle give one pulse. ``status_error`` rises one cycle
+after the beat that decides the event is registered (counted as the output
+latency is): the first beat of an early start of frame, of a refused line and
+of a line in blanking without the key; the ``tlast`` of a short line and of a
+line that starts with the key and is not committed; beat ``W/2 - 1`` of a
+long line. A configuration line in a frame that fails the rules therefore
+gives one pulse.
 
 BIST
 ----
 
 ``bist_start`` is sampled at every rising edge. A cycle in which it is sampled
 high while no BIST is requested or running is a request, so a level held high
-repeats the test. A request clears ``bist_done`` and ``bist_fail``, waits until
-the engine is idle and then runs March C- on all eight SRAMs. When it ends ``bist_done`` rises and stays high until the next
-request, and ``bist_fail[i]`` is 1 if SRAM ``i`` read a wrong value. Both
-banks are not valid after BIST, so the next frame uses the neutral statistics.
+repeats the test. A request clears ``bist_done`` and ``bist_fail`` at the edge
+that samples it, so with ``bist_start`` held high ``bist_done`` is high for
+one cycle between runs. The request waits until the engine is idle and then
+runs March C- on all eight SRAMs. When it ends ``bist_done`` rises and stays
+high until the next request, and ``bist_fail[i]`` is 1 if SRAM ``i`` read a
+wrong value. Both banks are not valid after BIST, so the next frame uses the
+neutral statistics.
 
-In release 1.1 an accepted start of frame clears the engine's idle state at
-once, so a request sampled one cycle after the first beat of a frame finds the
-engine busy and is held as during a frame. The frame and its flush complete,
-BIST runs after them, and the frame after BIST uses the neutral statistics.
-
-In releases 1.0 to 1.0.2 the engine's idle state is registered, so it still
-reads idle in the cycle after the first beat of a frame. A request sampled in
-that cycle starts BIST at once, beside the frame, and the host must not make
-one there. If it does, the frame is taken without an error event, the lines
-that arrive while BIST runs are not stored, and the line SRAMs see their
-functional enables while ``A_BIST_EN`` changes, which their datasheet forbids.
-With the simulation model of the SRAMs the outcome is as follows. The frame
-uses the neutral statistics, and its rows whose window holds a line that
-arrived before ``bist_done`` rose are not specified (rows 0 to 40 at a width
-of 256). Its statistics count as valid but are not specified, so the next
-frame's output is not specified either, and the frame after that is normal.
-``bist_fail`` stays 0.
+An accepted start of frame clears the engine's idle state at once, so a
+request sampled one cycle after the first beat of a frame finds the engine
+busy and is held as during a frame. The frame and its flush complete, BIST
+runs after them, and the frame after BIST uses the neutral statistics.

@@ -7,7 +7,11 @@ model (model/cre_model.py). It was written from the specification and the
 interface specification, without the RTL. Verilator builds it with
 ``--binary --timing``, and ``signoff`` runs it once for each run below, from
 the project's root, with ``+test=NAME`` and ``+period_ns=8.33``. A run passes
-when its last line is ``BENCH PASS``.
+when its last line is ``BENCH PASS``. The first twelve runs are the bench's
+own in design.json, the most that ``signoff`` takes there, and run in its
+bench, gate-level, coverage and mutant checks. ``one_beat_sof`` runs as a
+further run of the same bench (``[[extra_bench]]`` in signoff/cre.toml),
+which the coverage and mutant checks run at RTL.
 
 How the bench works
 -------------------
@@ -61,10 +65,11 @@ The expected file lists the output frames in order. Each gives its width and
 height, the number of leading rows that must arrive whole and match, the
 largest number of rows allowed (a cut row included), and the FNV-1a signature
 of each checked row over its 12-bit pixels. Some frames also list single
-pixels, and some name a first row from which signatures are compared. Where a reset, an error or an early start of frame cuts a frame, the
-specification leaves the content of the cut row undefined, so the bench
-checks only the whole rows before it, that no more rows leave than allowed,
-and the frames after it.
+pixels, and some name a first row from which signatures are compared. Where
+a reset, an error or an early start of frame cuts a frame, the interface
+specification states which words of the cut row still leave and when their
+content is specified. The bench checks only the whole rows before it, that
+no more rows leave than allowed, and the frames after it.
 
 Checks in every run
 -------------------
@@ -91,7 +96,7 @@ Checks in every run
 Runs
 ----
 
-Together the runs take about 5.1 million cycles.
+Together the runs take about 5.6 million cycles.
 
 ==============  ==========  =======  ==========================================================
 run             cycles      time     covers
@@ -103,15 +108,16 @@ run             cycles      time     covers
 ``edges``       139,633     0.8 s    R2
 ``stats``       274,991     1.1 s    R3, R4
 ``config``      212,085     1.1 s    R5, a start-of-frame line holding a configuration
-``bist``        455,960     1.7 s    R6, BIST requests beside a start of frame, a configuration line and a reset
+``bist``        648,890     2.4 s    R6, BIST requests swept across the first beat of a frame and of a configuration line, and beside a reset
 ``early_sof``   346,860     1.2 s    R7, S2, the end of the flush
 ``reset``       258,937     1.1 s    reset in mid-traffic, S4
 ``errors``      303,345     1.4 s    S1, S3, S4
 ``mixed``       168,668     0.6 s    random configurations and gaps
+``one_beat_sof``  263,724   1.5 s    start-of-frame lines of one beat (further run)
 ==============  ==========  =======  ==========================================================
 
 The times are wall-clock times of the RTL runs, one core each, on the shared
-build machine: about 20 s together, 16 s when it is quiet and 25 s under load.
+build machine: about 20 s for the first twelve together, 16 s when it is quiet and 25 s under load.
 The limit for all runs together is 40 s, because the gate-level runs and the
 mutants repeat them many times. The largest run alone takes a quarter of it.
 
@@ -208,10 +214,6 @@ statistics.
 bist
 ~~~~
 
-This is the frozen bench's run. The patched bench of release 1.1 replaces
-its four single requests beside a start of frame or a configuration line by
-the sweep that the ECO note (Bench) describes.
-
 Covers R6. ``bist_start`` is requested 40 cycles after the last line of a
 256 x 256 frame, during its flush, which must complete with every row
 correct. Once the flush has surely ended, four lines of a frame (the first
@@ -222,18 +224,30 @@ next uses those of the first. A second request arrives in the middle of line
 after them, and a request while it runs is ignored. The frame after it is
 again neutral.
 
-Four requests then fall beside a start of frame or a configuration line. One
-sampled with the first beat of a frame refuses that start of frame, so the
-four lines sent give four error pulses. One sampled at beat 5 of a
-configuration line lets the line commit, which the next frame shows. One
-sampled two cycles after a start of frame waits for the frame and its flush,
-which are checked on valid statistics. One sampled one cycle after a start of
-frame starts BIST beside the frame, the hazard that the interface
-specification states: rows 0 to 40 are not compared, rows 41 to 255 must match
-the model on neutral statistics, the next frame is only counted, and the one
-after it is checked on the statistics of the one before. Last, a request at
-the second edge after a reset must be ignored, so the frame after it is
-checked, and one at the third edge must run.
+Requests are then swept from 3 cycles before to 6 cycles after the first beat
+of a frame, and of a configuration line. Offsets count cycles from the edge
+that samples the first beat.
+
+=======  =================================================  ==================================================
+offset   frame                                              configuration line
+=======  =================================================  ==================================================
+-3..-1   BIST starts while idle, the start of frame is      BIST starts while idle, the line is discarded
+         refused, 4 lines give 4 error pulses               with 1 error pulse and commits nothing
+0        start of frame refused as while BIST is            line refused in the same way, 1 pulse, nothing
+         requested, 4 pulses, BIST runs                     committed
+1        held: the frame, on the statistics of the frame    the line commits and BIST runs beside it; the
+         before, and its flush complete with every row      next frame runs on its values with neutral
+         checked, BIST runs after them, ``bist_done``       statistics
+         rises, the frame after BIST is neutral
+2..6     held as at 1, on neutral statistics, because       as at 1
+         each of these frames follows a BIST
+=======  =================================================  ==================================================
+
+Each of the four refused configuration lines would set a width of 384, so
+the 256-pixel frame after them shows that none committed. Each line at
+offsets 1 to 6 sets its own ``weight_fine`` and ``target_level``. Last, a
+request at the second edge after a reset must be ignored, so the frame after
+it is checked, and one at the third edge must run.
 
 early_sof
 ~~~~~~~~~
@@ -301,6 +315,22 @@ Three frames with configurations drawn from a seeded generator (widths of 256
 and 384, all other registers random), with horizontal gaps of 8 to 40 cycles.
 The last keeps the size of the one before, so it runs on valid statistics.
 
+one_beat_sof
+~~~~~~~~~~~~
+
+A start-of-frame line of one beat, with ``tuser`` and ``tlast`` on the same
+beat, is a start of frame and a short line of it. Each 256 x 256 part sends
+such a line, then 255 pixel lines of 128 beats without ``tuser``, 8 idle
+cycles apart, which are lines in blanking. Every part expects 256 error
+pulses and no output beat between its one-beat line and the next frame,
+which is checked on neutral statistics. The line comes first after reset in
+blanking, then 8 cycles after line 99 of a frame (rows 0 to 95 checked, row
+96 may be cut), then 230 cycles after the last beat of a frame, during its
+flush while row H-2 leaves (rows 0 to H-3 checked). The run has 5 output
+frames. On the RTL before the change of frame control that ends such a
+frame at once, the run failed on the first part: the pixel lines were taken
+as rows of the frame and its rows left.
+
 Stuck SRAM bit in BIST
 ----------------------
 
@@ -361,7 +391,7 @@ SRAMs 3 and 4 are swapped where ``cre`` joins them. There
 
 Results of ``make bist-fault`` on commit 959411f, with ``BIST_FAULT_SYNTH``
 and ``BIST_FAULT_FINAL`` set to the netlists of r13 (release 1.0.1), on the
-frozen RTL and bench:
+RTL and bench of that release:
 
 ====  ============  =========  ===========  =====  =====  =====
 SRAM  instance      stuck bit  failed runs  RTL    synth  final
@@ -378,17 +408,16 @@ none  (no fault)               none         pass   pass   pass
 ====  ============  =========  ===========  =====  =====  =====
 
 In every run each failed BIST run flagged its SRAM alone and the others
-reported 0, so no miss was found in the frozen RTL. With 4 cores the target
+reported 0, so no miss was found in that RTL. With 4 cores the target
 took 6 minutes. The builds took 18 s for the RTL and about 2 minutes for each
 netlist, and a run 3 to 4 s on the RTL and 15 to 20 s on a netlist.
 
-The same target, with the scripts of 959411f, was then run once with the frozen bench
-and r15's netlists (release 1.0.2), and once with the patched bench of
-release 1.1 (``BIST_FAULT_TREE=build/eco/src``), the ECO's synthesized
-netlist and its final netlist on r15's base (r16). Both gave ``BIST FAULT
-PASS 27 of 27 runs passed``, with the same flags as in the table. The
-patched bench's bist run has 23 BIST requests, of which 4 or 3 see the
-fault, and a run on a netlist took 45 to 55 s.
+The same target, with the scripts of 959411f, was then run on r15's
+netlists, and with the bench and RTL of release 1.1 on its ECO's netlists
+(r16). Both gave ``BIST FAULT PASS 27 of 27 runs passed``, with the same
+flags as in the table. The bist run now has 23 BIST requests, of which 4 or
+3 see the fault, and a run on a netlist took 45 to 55 s. CI runs the target
+at RTL.
 
 Running by hand
 ---------------
@@ -418,14 +447,8 @@ Not covered here
   is not visible at the ports, so only ``bist_done`` is checked.
 * Statistics of a full 1920 x 1280 frame are written in the largest run but
   not read back by a second frame of that size.
-* In releases 1.0 to 1.0.2 a BIST request one cycle after the first beat of
-  a frame makes the line SRAMs see functional enables while ``A_BIST_EN``
-  changes. The frozen bench checks the outcome with the SRAMs' simulation
-  model, which ignores the functional pins while ``A_BIST_EN`` is high. The
-  silicon's outcome is not known, and the interface specification forbids the
-  request for those releases. Release 1.1 holds the request (ECO note,
-  Bench), and its patched bench sweeps the request over every cycle from 3
-  before to 6 after the first beat of a frame and of a configuration line.
+* The ``one_beat_sof`` run is not among ``signoff``'s gate-level runs,
+  which take the twelve runs of design.json, so it has run at RTL only.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -434,10 +457,11 @@ Surviving mutants
 candidates into one netlist (mutants/mutated.v in its output folder), each
 switched on by ``+signoff_mutant=N``, and numbers them in that order, so the
 numbers below are those of mutants/mutants.csv. Seven mutants survive the
-twelve runs on the frozen RTL (three in the draw over all logic, four in the
-control draw), the same seven before and after the runs were extended.
+runs (three in the draw over all logic, four in the control draw), the same
+seven on the RTL of releases 1.0.2 and 1.1 and on the present RTL, and before
+and after the runs were extended.
 
-We repeated the scratch runs of the earlier draw on the frozen RTL, with
+We repeated the scratch runs of the earlier draw on the RTL of release 1.0.2, with
 ``signoff``'s own mutated netlist. A scratch testbench, not kept in the
 repository, instantiated the mutated ``cre`` beside ``signoff_unmutated`` (the
 unmutated top that the same netlist carries), drove both with the same inputs
