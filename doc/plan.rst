@@ -650,6 +650,14 @@ slow in r5 and pay for it. Hold into the sum registers is repaired in the
 same stage for the functional mode and in the shift stage for the scan
 paths.
 
+The 261 registers under ``u_stats.u_update_gate`` are clocked 0.40 ns after
+the balanced groups in the same way. Their cell and tile sums are ripple adds
+of up to 29 bits behind the select of a grid's first row, decoded from
+``u_stats.quad_row``. Without the offset, r20's routed block missed setup
+into ``u_stats.cell_sum[28]`` by 0.27 ns at slow after the first ECO round,
+with its capture clock 0.46 ns ahead of the launch, while every path from
+the group to another register group or an SRAM had at least 0.88 ns.
+
 The figures below come from ``make cts`` and ``make route_global`` on r5's
 placement (commit 921578a). The tree columns use the placement estimate
 (``4_cts.odb``), the global-route columns global-route parasitics

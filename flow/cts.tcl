@@ -190,9 +190,13 @@ estimate_parasitics -placement
 # clock input of their gate, or for ungated registers the input of the first
 # cell that feeds no gate. Each group is padded there until the mean
 # arrival of its registers is within half a pad of the latest group at the
-# slow corner. The window sum registers are clocked sum_clock_offset later on
-# purpose, because the rotation rows reach them through an 11-term carry-save
-# sum while the paths that leave them have more slack.
+# slow corner. Two groups are clocked later on purpose, because the paths that
+# reach them are longer than the paths that leave them. The window sum
+# registers get the rotation rows through an 11-term carry-save sum. The
+# statistics update registers get the cell and tile sums, ripple adds behind
+# the select of a grid's first row, which missed setup by 0.27 ns after
+# routing in r20, while every path from the group to another had 0.88 ns or
+# more.
 proc group_arrivals {corner} {
     set shared {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -226,17 +230,19 @@ proc group_arrivals {corner} {
     dict map {group times} $found { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }
 }
 
-set sum_gate_pin u_window.u_sum_gate.u_cell/CLK
-set sum_clock_offset 0.35e-9
+set late_groups {
+    u_window.u_sum_gate.u_cell/CLK 0.35e-9
+    u_stats.u_update_gate.u_cell/CLK 0.40e-9
+}
 set pad_cell sg13g2_buf_2
 set half_pad 0.05e-9
 set means [group_arrivals slow]
-set target [tcl::mathfunc::max {*}[dict values [dict remove $means $sum_gate_pin]]]
+set target [tcl::mathfunc::max {*}[dict values [dict remove $means {*}[dict keys $late_groups]]]]
 set pads 0
 for {set pass 0} {$pass < 10} {incr pass} {
     set padded 0
     dict for {group mean} $means {
-        set wanted [expr {$group eq $sum_gate_pin ? $target + $sum_clock_offset : $target}]
+        set wanted [expr {$target + ([dict exists $late_groups $group] ? [dict get $late_groups $group] : 0.0)}]
         if {$wanted - $mean < $half_pad} continue
         insert_buffer -buffer_cell $pad_cell -load_pins [list $group] \
             -buffer_name clock_pad_$pads -net_name clock_pad_$pads
