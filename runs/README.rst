@@ -219,9 +219,21 @@ each run is in the file named in the first column.
      - 61,951 (base 61,926)
      - 948,514 (base 948,332)
 
+   * - `r20_frame_fix.rst`_
+     - 51bbe16
+     - the one-beat start-of-frame fix from an empty build, stopped in the second ECO round: setup into ``u_stats.cell_sum[28]`` not repaired
+     - -0.274 (first ECO round, extracted)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+
 .. _r17_release_1_1.rst: r17_release_1_1.rst
 .. _r18_make_signoff.rst: r18_make_signoff.rst
 .. _r19_make_signoff.rst: r19_make_signoff.rst
+.. _r20_frame_fix.rst: r20_frame_fix.rst
 .. _r16_eco_bist_entry.rst: r16_eco_bist_entry.rst
 .. _r14_repeatability.rst: r14_repeatability.rst
 .. _r15_release_1_0_2.rst: r15_release_1_0_2.rst
