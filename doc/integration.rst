@@ -7,78 +7,64 @@ and what the block leaves to the chip. The ports and their behaviour are
 specified in the interface specification, and the floorplan and clock plan in
 the specification's "Floorplan and clocking".
 
-Each figure names its run. They come from r17, the release run of release
-1.1 (commit 3913100): one ``make signoff`` from an empty build, which built
-the base release 1.0.2 with the frozen flow and the ECO of release 1.1 on its
-final database, and signed off both. The views are the ones that ``make
-eco-views`` wrote from r17's ECO database with the scripts committed beside
-these notes, read back by ``make eco-views-check``. The sign-off status of
-each release is given in the README and in runs/.
+Each figure names its run. They come from r21, the release run of release
+1.2 (commit 46af09a): one ``make signoff`` from an empty build, which built
+the block with the flow and signed it off. The views are the ones that
+``make views`` wrote from r21's final database with the scripts committed
+beside these notes, read back by ``make views-check``. The sign-off status
+of each release is given in the README and in runs/.
 
-Changes since release 1.0.1
----------------------------
+Changes since release 1.1
+-------------------------
 
-Release 1.0.2 keeps the RTL, the outline, the pins, the constraints and the
-flow of 1.0.1, except the order in which the flow fills the channel fences,
-so the flow now gives the same database from every build of its commit. Its
-database is a new implementation, so every view changes in content: the
-cells of the channels and everything placed, built and routed after them.
-The ports, pin shapes and pin order, the outline, the supply straps and the
-SRAM places are those of 1.0.1, as the floorplan is built before the change.
-
-Release 1.1 is an ECO on the database of 1.0.2. It adds one gate and the
-copied cone of one register (``u_frame_ctrl.engine_idle``), 23 cells in all,
-beside that register, and routes only their nets again, with the
-neighbouring nets that the router moves (72 nets in all against 1.0.2, as
-sign-off counts them in r17). Ports, pins, outline, the placement of every
-other cell and the clock tree stay as in 1.0.2. Against 1.0.1 the chip
-therefore sees:
+Release 1.2 is built by the flow from RTL that holds release 1.1's change,
+which 1.1 made as an ECO on the database of 1.0.2, and one fix: a
+start-of-frame line of one beat ends the frame it starts (interface
+specification, Outcomes where requests meet). It is a new implementation
+from synthesis on, and its clock tree clocks the statistics update registers
+0.40 ns late on purpose (specification, Floorplan and clocking). The ports,
+pin shapes and pin order, the outline, the supply straps and the SRAM
+places are those of 1.1, as the floorplan scripts are unchanged and build
+them before any cell is placed. Against 1.1 the chip therefore sees:
 
 ====================================  ===========================================================
-view                                  change from release 1.0.1
+view                                  change from release 1.1
 ====================================  ===========================================================
-``cre.lef``                           none: the r17 file equals r13's byte for byte
-``cre_slow.lib``, ``cre_fast.lib``    new arc values, from the 1.0.2 database with the ECO's
-                                      nets, extracted with sign-off's capacitance factors (1.12
-                                      at slow, 0.88 at fast) in place of the frozen flow's 1.11
-                                      and 0.89
-``cre.v``, ``cre_pg.v``               new netlist: 1.0.2's channel cells and repairs, and the
-                                      ECO's 23 cells; the ports are unchanged
+``cre.lef``                           the same outline, pins and straps (the pin list equals
+                                      r17's); not compared with 1.1's file byte for byte
+``cre_slow.lib``, ``cre_fast.lib``    new arc values from the new database, extracted with the
+                                      flow's capacitance factors (1.11 at slow, 0.89 at fast),
+                                      where 1.1's ECO views used sign-off's 1.12 and 0.88
+``cre.v``, ``cre_pg.v``               new netlist; the ports are unchanged
 ``cre_slow.spef``, ``cre_fast.spef``  new parasitics, with the factors above
 ``cre.gds``                           new placement and routing inside the outline; the pins,
                                       the supply straps and the SRAM places are unchanged
-``cre_func.sdc``, ``cre_shift.sdc``   none: equal to r13's
-function                              a BIST request sampled in the cycle after a frame's first
-                                      beat is held until the frame and its flush end (interface
-                                      specification, BIST), where 1.0 to 1.0.2 start BIST
-                                      beside the frame
+``cre_func.sdc``, ``cre_shift.sdc``   none: the constraints are those of 1.1
+function                              a start-of-frame line of one beat ends its frame, and the
+                                      pixel lines after it are lines in blanking, each flagged;
+                                      1.1 took them as rows of that frame
 ====================================  ===========================================================
 
-Every figure below is r17's unless it names another run. r17's ECO gives
-the same database as r16, the ECO run on the first build of 1.0.2 (r15), and
-its base the same stage digests as r15.
+Every figure below is r21's unless it names another run.
 
 Views
 -----
 
-The views of release 1.1 are those of its ECO database. ``make eco-views``
-writes them into build/eco/views from build/eco/6_final.odb and
-build/eco/6_final.gds, after the ECO's stages, and ``make eco-views-check``
-reads them back (see Read-back below). ``make views`` and ``make
-views-check`` do the same for the base database of release 1.0.2, into
-build/views. Both remake only what changed, and ``make views-only`` writes
-the base's views from the databases already in build/cre without remaking
-any stage. None of the views is committed.
+``make views`` writes the views into build/views from build/cre/6_final.odb
+and build/cre/6_final.gds, after the flow's stages, and ``make views-check``
+reads them back (see Read-back below). Both remake only what changed, and
+``make views-only`` writes the views from the databases already in build/cre
+without remaking any stage. None of the views is committed.
 
 ====================  ==========  ==================================================================
-file                  size (r17)  content
+file                  size (r21)  content
 ====================  ==========  ==================================================================
-``cre.gds``           70.7 MB     the merged GDS that sign-off reads, with the kit's cells and SRAMs
+``cre.gds``           70.6 MB     the merged GDS that sign-off reads, with the kit's cells and SRAMs
 ``cre.lef``           20.9 kB     abstract: outline, 93 signal pins, VDD and VSS on TopMetal1, obstructions on Metal1 to Metal5
 ``cre_slow.lib``      74.2 kB     timing model at 1.08 V, 125 C
 ``cre_fast.lib``      74.2 kB     timing model at 1.32 V, -40 C (SRAMs at their -55 C view)
 ``cre.v``             7.1 MB      final netlist without supply pins, filler cells left out
-``cre_pg.v``          9.0 MB      the same netlist with VDD and VSS on every cell
+``cre_pg.v``          8.9 MB      the same netlist with VDD and VSS on every cell
 ``cre_slow.spef``     55.9 MB     extracted parasitics for the slow corner
 ``cre_fast.spef``     55.9 MB     extracted parasitics for the fast corner
 ``cre_func.sdc``      2.0 kB      the block's functional constraints, as sign-off reads them
@@ -105,10 +91,9 @@ How each view is made:
 * The SPEF is extracted with the platform's ``rcx_patterns.rules`` in each
   corner's session. The rules hold the nominal corner only, so the
   capacitance, to ground and coupling, is scaled to the corner's RC as
-  sign-off states it: by 1.12 in ``cre_slow.spef`` (maximum RC) and by 0.88
-  in ``cre_fast.spef`` (minimum RC), in the ECO's own scripts
-  (eco/common.tcl). The resistance is the extracted one in both. The base's
-  views from ``make views`` keep the frozen flow's 1.11 and 0.89.
+  the flow's corner factors: by 1.11 in ``cre_slow.spef`` (maximum RC) and
+  by 0.89 in ``cre_fast.spef`` (minimum RC), where sign-off states 1.12 and
+  0.88 for its RC corners. The resistance is the extracted one in both.
 * The constraints are copied unchanged. Both source the sign-off command's
   sdc.tcl, which sets the port delays against the mean clock arrival at the
   block's registers. They are for timing the block alone, with its netlist
@@ -142,9 +127,9 @@ east edge, and clock, reset, scan, BIST and status on the south edge with
 side.
 
 The table below is generated by scripts/views_pin_table.py from
-build/eco/views/cre_pins.txt, which flow/views_abstract.tcl writes from the
-final database (r17's ECO). Positions are the centres of the pin shapes. The
-pins have not moved since r5: the r17 list equals r13's.
+build/views/cre_pins.txt, which flow/views_abstract.tcl writes from the
+final database (r21). Positions are the centres of the pin shapes. The
+pins have not moved since r5: the r21 list equals r17's and r13's.
 
 ================  ===  =====  ======  ========  =======
 pin               dir  side   layer   x (um)    y (um)
@@ -248,8 +233,8 @@ Supplies
 --------
 
 The block's supply pins are its TopMetal1 straps. They run north to south over
-the whole outline, including the SRAMs, from y = 0 to 1,609.86 um (r17,
-build/eco/views/cre_straps.txt, equal to r13's).
+the whole outline, including the SRAMs, from y = 0 to 1,609.86 um (r21,
+build/views/cre_straps.txt, with the counts and end straps of r17 and r13).
 
 =====  ======  =========  ===========  ===================  ===================
 net    straps  width      pitch        first strap (x, um)  last strap (x, um)
@@ -272,15 +257,14 @@ strap should be crossed by its net, because the block's drop was analysed with
 every strap fed.
 
 The specification allows 2% static drop per rail, and the drops of the chip
-and the block add. The ECO's sign-off in r17 gives the block 0.122% on VDD
-and 0.086% on VSS, with every TopMetal1 pin taken as an ideal source, so
-these are the block's own share. That leaves the chip 1.87% on VDD and 1.91%
-on VSS from its
-pads down to the block's TopMetal1 straps. If the chip feeds each strap only
+and the block add. The sign-off of r21 gives the block 0.086% on VDD and
+0.080% on VSS, with every TopMetal1 pin taken as an ideal source, so these
+are the block's own share. That leaves the chip 1.91% on VDD and 1.92% on
+VSS from its pads down to the block's TopMetal1 straps. If the chip feeds each strap only
 at a few TopVia2 crossings, the current runs further along TopMetal1 and the
 block's share grows, so the chip's analysis should then include the block's
-straps. The block draws 82.8 mW at typical in the workload run (r17, the
-ECO's sign-off), of which 26.7 mW is clock.
+straps. The block draws 83.0 mW at typical in the workload run (r21's
+sign-off), of which 27.0 mW is clock.
 
 Clock
 -----
@@ -288,63 +272,60 @@ Clock
 ``clk`` enters at the south edge and drives one tree inside the block. The
 insertion delay below is the mean clock arrival at the block's 5,931 register
 clock pins, measured from an ideal edge at the pin (build/views/check, block
-timing with the model's constraints and the r17 SPEF). The SRAM clock pins are
+timing with the model's constraints and the r21 SPEF). The SRAM clock pins are
 clocked earlier on purpose, so the earliest sink is an SRAM.
 
 ==============================================  ==============  ==============
-figure (r17)                                    slow            fast
+figure (r21)                                    slow            fast
 ==============================================  ==============  ==============
-mean register arrival, from the pin             2.138 ns        0.939 ns
-registers, earliest to latest (from the pin)    1.786 to 2.666  0.792 to 1.157
-Liberty ``min_clock_tree_path`` (rise)          1.257 ns        0.561 ns
-Liberty ``max_clock_tree_path`` (rise)          2.697 ns        1.177 ns
-mean arrival behind the sign-off test driver    2.194 ns        0.959 ns
+mean register arrival, from the pin             2.137 ns        0.938 ns
+registers, earliest to latest (from the pin)    1.752 to 2.573  0.795 to 1.127
+Liberty ``min_clock_tree_path`` (rise)          1.270 ns        0.554 ns
+Liberty ``max_clock_tree_path`` (rise)          2.596 ns        1.142 ns
+mean arrival behind the sign-off test driver    2.192 ns        0.958 ns
 ==============================================  ==============  ==============
 
 The block's port budgets count from the mean arrival at its registers, so the
 chip's tree must deliver ``clk`` to the pin earlier than the clock at the
-neighbouring registers by the mean, 2.138 ns at slow and 0.939 ns at fast,
+neighbouring registers by the mean, 2.137 ns at slow and 0.938 ns at fast,
 plus whatever the chip's own driver at the pin adds. The Liberty's clock tree
 path arcs give the earliest and latest sink instead, and neither is the mean.
-A tree builder that balances against the minimum (an SRAM) is 0.88 ns off at
-slow, and against the maximum 0.56 ns. The insertion should therefore be
+A tree builder that balances against the minimum (an SRAM) is 0.87 ns off at
+slow, and against the maximum 0.46 ns. The insertion should therefore be
 given to the chip's tree builder as the mean. The test driver row is what
 sign-off measures with its sg13g2_buf_2 on the clock port, for reference.
-The ECO's clock report of r17 (build/eco/reports/clock_func.txt, the
-block's own constraints with that driver) gives 2.189 ns at slow and
-0.962 ns at fast, within 5 ps of that row. In r8 the flow's report read
-24 ps less at fast than the read-back; that difference was not traced and
-does not appear in r17.
+The flow's clock report of r21 (``make clock-report``, the block's own
+constraints with that driver) gives 2.192 ns at slow and 0.958 ns at fast,
+equal to that row. In r8 the flow's report read 24 ps less at fast than the
+read-back; that difference was not traced and does not appear in r21.
 
 The tolerance of that balance comes from the block's worst port slacks under
-its sign-off constraints (the sign-off column of the r17 read-back table):
+its sign-off constraints (the sign-off column of the r21 read-back table):
 
 =====================  ===============================  =======  ==============================
 port group             the block's mean may be          by up    limited by
 =====================  ===============================  =======  ==============================
-pixel input (west)     later than HDR merge's clock     0.075    hold at fast
-pixel input (west)     earlier than HDR merge's clock   1.478    setup at slow
-pixel output (east)    earlier than demosaic's clock    0.142    hold at fast
-pixel output (east)    later than demosaic's clock      3.828    setup at slow
+pixel input (west)     later than HDR merge's clock     0.042    hold at fast
+pixel input (west)     earlier than HDR merge's clock   1.473    setup at slow
+pixel output (east)    earlier than demosaic's clock    0.079    hold at fast
+pixel output (east)    later than demosaic's clock      4.359    setup at slow
 =====================  ===============================  =======  ==============================
 
-The hold limit at the pixel input is the tightest figure between the block
-and its pixel neighbours. Only the hold of the control inputs at fast, 0.065 ns
-at a scan input, is tighter, and the scan inputs come from the chip's test
-logic. The block's input paths were repaired for hold against a minimum input
+The hold limit at the pixel input is the tightest figure of all the block's
+ports. The block's input paths were repaired for hold against a minimum input
 delay of 0 ns from the mean, so the chip should not let the block's registers
 arrive later than the HDR merge output registers at the fast corner.
 
-As the block sees them, the port budgets are (r17, sign-off constraints):
+As the block sees them, the port budgets are (r21, sign-off constraints):
 
 ====================  ======================================  ====================  ====================
 port group            constraint                              slow setup slack      fast hold slack
 ====================  ======================================  ====================  ====================
-pixel input           input delay 5.4 ns max, 0 ns min        +1.478 ns             +0.075 ns
-pixel output          output delay 2.9 ns max, 0 ns min       +3.828 ns             +0.142 ns
-control input         ``bist_start``, ``scan_in``, 50%        +0.843 ns             +0.065 ns
-control output        BIST, status, ``scan_out``, 50%         +2.810 ns             +0.106 ns
-``rst_n``             max delay 8.33 ns, no hold check        +5.555 ns
+pixel input           input delay 5.4 ns max, 0 ns min        +1.473 ns             +0.042 ns
+pixel output          output delay 2.9 ns max, 0 ns min       +4.359 ns             +0.079 ns
+control input         ``bist_start``, ``scan_in``, 50%        +0.945 ns             +0.147 ns
+control output        BIST, status, ``scan_out``, 50%         +2.849 ns             +0.092 ns
+``rst_n``             max delay 8.33 ns, no hold check        +5.554 ns
 ====================  ======================================  ====================  ====================
 
 Reset
@@ -361,7 +342,7 @@ with the reset of demosaic's input and of its own logic that samples
 
 The release passes the two stages. The block bounds the path from the pin to
 the synchronizer by one period (8.33 ns) and uses 2.78 ns of it at slow
-(r17). The chip releases ``rst_n`` synchronously to ``clk``, timed within that
+(r21). The chip releases ``rst_n`` synchronously to ``clk``, timed within that
 bound; the first beat accepted is then the one sampled at the third rising
 edge after the release (interface specification, Reset). A release with no
 timing relation to ``clk`` can make it the fourth. ``rst_n`` has no hold
@@ -376,8 +357,8 @@ by placement. A chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``,
 and shifts at 25 MHz (40 ns) with ``test_mode`` and ``scan_en`` high.
 ``test_mode`` bypasses the reset synchronizer and ``scan_en`` holds every
 clock gate open, so scan controls every flop. In functional
-operation both are 0. The chain lengths were counted in the ECO's final
-netlist of r17 by scripts/scan_shift.py, which also shifted a pattern through each chain.
+operation both are 0. The chain lengths were counted in the final netlist
+of r21 by scripts/scan_shift.py, which also shifted a pattern through each chain.
 
 =====  ======  =====  ======  =====  ======  =====  ======  =====  ======
 chain  flops   chain  flops   chain  flops   chain  flops   total
@@ -413,7 +394,7 @@ What the block leaves to the chip
 ---------------------------------
 
 * Metal fill. The block carries no fill on any layer, and the kit's density
-  rules were not run on it (the sign-off DRC of r17 ran without them). The
+  rules were not run on it (the sign-off DRC of r21 ran without them). The
   chip fills over the block in its own GDS, with the block's shapes in view,
   and checks density there.
 * TopMetal2, over the whole outline, and TopMetal1 between the block's
@@ -423,7 +404,7 @@ What the block leaves to the chip
   of its 48 signal inputs, ``clk`` included, has a sg13g2_antennanp diode
   beside its first gate (the port buffer, or the root buffer of the clock
   tree), placed before global routing (specification, "Floorplan and
-  clocking"). The r17 netlist has all 48. The abstract still carries no
+  clocking"). The r21 netlist has all 48. The abstract still carries no
   antenna figures, so the chip's antenna check sees neither the block's
   gates nor its diodes. The chip needs no diode of its own for the block's
   inputs.
@@ -431,9 +412,9 @@ What the block leaves to the chip
 Read-back
 ---------
 
-``make eco-views-check`` (scripts/views_check.py) reads the LEF, both
+``make views-check`` (scripts/views_check.py) reads the LEF, both
 Liberty files and a generated top of one instance
-(build/eco/views/check/cre_top.v, every
+(build/views/check/cre_top.v, every
 port tied through) into OpenROAD, with the pixel budgets of the
 specification at 8.33 ns. The neighbours are a virtual clock whose source
 latency is the block's mean insertion at that corner, and ``clk`` is
@@ -442,21 +423,21 @@ further sessions, one a corner, with the same SPEF and with the model's
 constraints or its own. The script fails if a group is timed in one and not
 the other, or misses its budget at the top.
 
-Worst slack of each port group in ns, r17's ECO database and views (the
+Worst slack of each port group in ns, r21's database and views (the
 read-back ended with VIEWS CHECK PASS):
 
 ==============  =====  ======  ========  =====  =======  =====  ===========  ===========
 group           check  corner  sign-off  block  nominal  top    top-nominal  top-block
 ==============  =====  ======  ========  =====  =======  =====  ===========  ===========
-pixel input     setup  slow    1.478     1.526  1.786    1.814  +0.028       +0.288
-pixel input     hold   fast    0.075     0.072  0.185    0.205  +0.020       +0.133
-pixel output    setup  slow    3.828     3.828  3.892    3.865  -0.027       +0.037
-pixel output    hold   fast    0.142     0.144  0.154    0.166  +0.012       +0.022
-control input   setup  slow    0.843     0.893  1.236    1.264  +0.028       +0.371
-control input   hold   fast    0.065     0.063  0.157    0.177  +0.020       +0.114
-control output  setup  slow    2.810     2.810  2.863    2.835  -0.028       +0.025
-control output  hold   fast    0.106     0.108  0.116    0.138  +0.022       +0.030
-``rst_n``       setup  slow    5.555     5.653  5.769    8.076  +2.307       +2.423
+pixel input     setup  slow    1.473     1.522  1.780    1.805  +0.025       +0.283
+pixel input     hold   fast    0.042     0.041  0.155    0.174  +0.019       +0.133
+pixel output    setup  slow    4.359     4.358  4.397    4.372  -0.025       +0.014
+pixel output    hold   fast    0.079     0.079  0.086    0.099  +0.013       +0.020
+control input   setup  slow    0.945     0.996  1.332    1.357  +0.025       +0.361
+control input   hold   fast    0.147     0.146  0.259    0.278  +0.019       +0.132
+control output  setup  slow    2.849     2.847  2.898    2.873  -0.025       +0.026
+control output  hold   fast    0.092     0.093  0.100    0.116  +0.016       +0.023
+``rst_n``       setup  slow    5.554     5.653  5.769    8.054  +2.285       +2.401
 ==============  =====  ======  ========  =====  =======  =====  ===========  ===========
 
 "sign-off" is the block with constraints/cre_func.sdc (test driver
@@ -464,26 +445,25 @@ sg13g2_buf_2 on every input), "block" the same without the driver, which is
 what the models were written from, and "nominal" the block without the 5%
 derates. "top" is the top of one instance with the models. Setup at fast and
 hold at slow agree in the same way and are in
-build/eco/views/check/readback.txt. The script marks a row where the top and
-the nominal block differ by more than 30 ps. In r17 these are the two reset
-rows and three hold rows at slow: pixel input (31 ps), control input (31 ps)
-and control output (32 ps).
+build/views/check/readback.txt. The script marks a row where the top and
+the nominal block differ by more than 30 ps. In r21 these are the two reset
+rows only; the hold rows at slow differ by 24 to 29 ps.
 
 The differences have three causes, found in the read-back of r8 and
-unchanged in r17.
+unchanged in r21.
 
 * The timing models carry no derate. ``write_timing_model`` sets the
   derates aside while it measures, so each arc is nominal. Against the
-  nominal block the top agrees within 32 ps, while against the derated block
-  the inputs read 0.11 to 0.37 ns better at the top (r17). On an input path the
+  nominal block the top agrees within 29 ps, while against the derated block
+  the inputs read 0.13 to 0.36 ns better at the top (r21). On an input path the
   late derate lengthens the reference register's clock and the data path and
   the early derate shortens the capturing register's clock, and no
   reconvergence credit is given between them. On an output path the launching
   clock and the reference register's clock are both late, so the derate
-  mostly cancels (1 to 50 ps in r17). The chip should take the block's
+  mostly cancels (up to 48 ps in r21). The chip should take the block's
   sign-off slacks above as binding and keep 0.37 ns of margin on the block's
   input arcs at slow and 0.14 ns on its hold arcs at fast.
-* The remaining 12 to 32 ps (r17) is the reference register. The block's port
+* The remaining 13 to 29 ps (r21) is the reference register. The block's port
   delays count from one register near the mean
   (``u_exp2.lookup_meta[8]_reg`` at slow in r8), whose clock arrives at
   2.060 ns in the early and 2.119 ns in the late analysis even without
@@ -491,7 +471,7 @@ unchanged in r17.
   one or the other, and the top the mean.
 * The reset arc means nothing at the top. The block bounds ``rst_n`` by
   ``set_max_delay -ignore_clock_latency``, which the model turns into a setup
-  arc against ``clk`` with the clock tree inside it, so the top's 8.076 ns is
+  arc against ``clk`` with the clock tree inside it, so the top's 8.054 ns is
   not a budget. The chip times ``rst_n`` as in Reset above.
 
 With an ideal clock at the top, OpenSTA takes each model arc's clock tree
@@ -510,30 +490,24 @@ Open items
 * The abstract has no antenna figures (gate or diffusion area on its pins),
   although the block now protects its inputs with diodes.
 * ``make antenna-report`` (the kit's antenna deck with per-layer
-  connectivity, beyond sign-off's antenna check) finds one input gate of
-  line SRAM 1 (``u_line_store.u_line_1``), 45 um inside its ``A_ADDR[5]``
-  pin, at a cumulative ratio of 239.5 at Metal2 against the kit's 200, in
-  the GDS of release 1.0.2 and of release 1.1 (r15, r16, and both of r19);
-  r13's GDS had no finding. The net (``net1076``, driven by
-  ``channel_0_foot_1076``, which also feeds line SRAM 0) carries four
-  antenna diodes, but at Metal2 the gate's island holds 47.9 um2 of Metal2
-  (13.93 um2 of it inside the SRAM) on 0.20 um2 of gate and no diffusion:
-  the driver and the diodes join it only at Metal3 (r19's report, which
-  gives each layer's areas). The flow's repair and OpenROAD's
-  ``check_antennas`` read the pin at 168.9; the gap matches the SRAM's own
-  Metal2 that its LEF declares on the pin (``ANTENNAPARTIALMETALAREA``),
-  which they leave out.
-  Sign-off's antenna check and the kit's own deck pass the net. The chip's
-  antenna check on the merged GDS may flag it; the repair, a diode joined
-  on Metal2 beside the pin or an earlier jump to Metal3, changes the block's
-  layout and is not part of release 1.1.
+  connectivity, beyond sign-off's antenna check) finds two input gates in
+  each of line SRAMs 4 and 5 (``u_line_store.u_line_4`` and ``u_line_5``),
+  5 to 8 um inside their ``A_DIN[45]`` pins, at cumulative ratios of 209.6
+  and 208.1 from Metal4 up, against the kit's 200, in r21's GDS. Both pins
+  are on one net (``net975``), driven by ``channel_2_foot_975``. The
+  report of this rule (``Ant.b``) carries no per-layer areas. Sign-off's
+  antenna check and the kit's own deck pass the net, and the flow's repair
+  did not see it. The chip's antenna check on the merged GDS may flag it;
+  the repair changes the block's layout. The GDS of releases 1.0.2 and 1.1
+  had one finding elsewhere instead (line SRAM 1, ``A_ADDR[5]``, 239.5 at
+  Metal2), which r21's GDS does not have.
 * The block's IR drop share was measured with every TopMetal1 strap fed over
   its whole length. A chip grid on TopMetal2 with a given pitch has not been
   analysed with the block.
-* The corner SPEF files of release 1.1 scale the nominal extraction's
-  capacitance by sign-off's 1.12 and 0.88; their resistance is nominal. The
-  frozen flow, and the base's views from ``make views``, keep 1.11 and 0.89,
-  which were fitted to sign-off's loads on r10's worst path (within 2%) and
+* The corner SPEF files scale the nominal extraction's capacitance by the
+  flow's 1.11 and 0.89, where sign-off states 1.12 and 0.88 (release 1.1's
+  ECO views used those); their resistance is nominal. The flow's factors
+  were fitted to sign-off's loads on r10's worst path (within 2%) and
   read about 1% less capacitance than sign-off at slow and 1% more at fast,
   on the optimistic side of setup and of hold. The kit's OpenRCX rules for the
   maximum corner, which its LibreLane configuration leaves commented out,

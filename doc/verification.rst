@@ -98,28 +98,31 @@ Runs
 
 Together the runs take about 5.6 million cycles.
 
-==============  ==========  =======  ==========================================================
-run             cycles      time     covers
-==============  ==========  =======  ==========================================================
-``workload``    777,107     3.5 s    throughput and latency figures, power activity, R1, R4
-``largest``     1,591,709   5.9 s    largest frame, reset configuration, R4
-``small``       317,805     1.5 s    smallest frames, configuration changes
-``gaps``        291,259     1.3 s    R1
-``edges``       139,633     0.8 s    R2
-``stats``       274,991     1.1 s    R3, R4
-``config``      212,085     1.1 s    R5, a start-of-frame line holding a configuration
-``bist``        648,890     2.4 s    R6, BIST requests swept across the first beat of a frame and of a configuration line, and beside a reset
-``early_sof``   346,860     1.2 s    R7, S2, the end of the flush
-``reset``       258,937     1.1 s    reset in mid-traffic, S4
-``errors``      303,345     1.4 s    S1, S3, S4
-``mixed``       168,668     0.6 s    random configurations and gaps
-``one_beat_sof``  263,724   1.5 s    start-of-frame lines of one beat (further run)
-==============  ==========  =======  ==========================================================
+================  ==========  =======  ==========================================================
+run               cycles      time     covers
+================  ==========  =======  ==========================================================
+``workload``      777,107     3.5 s    throughput and latency figures, power activity, R1, R4
+``largest``       1,591,709   5.9 s    largest frame, reset configuration, R4
+``small``         317,805     1.5 s    smallest frames, configuration changes
+``gaps``          291,259     1.3 s    R1
+``edges``         139,633     0.8 s    R2
+``stats``         274,991     1.1 s    R3, R4
+``config``        212,085     1.1 s    R5, a start-of-frame line holding a configuration
+``bist``          648,890     6.0 s    R6, BIST requests swept across the first beat of a frame and of a configuration line, and beside a reset
+``early_sof``     346,860     1.2 s    R7, S2, the end of the flush
+``reset``         258,937     1.1 s    reset in mid-traffic, S4
+``errors``        303,345     1.4 s    S1, S3, S4
+``mixed``         168,668     0.6 s    random configurations and gaps
+``one_beat_sof``  263,724     2.8 s    start-of-frame lines of one beat (further run)
+================  ==========  =======  ==========================================================
 
 The times are wall-clock times of the RTL runs, one core each, on the shared
-build machine: about 20 s for the first twelve together, 16 s when it is quiet and 25 s under load.
-The limit for all runs together is 40 s, because the gate-level runs and the
-mutants repeat them many times. The largest run alone takes a quarter of it.
+build machine. Those of ``bist`` and ``one_beat_sof`` were measured in their
+present form while a sign-off run loaded the machine; the others are earlier
+measurements. Before the bist run was extended, the twelve took about 20 s
+together, 16 s when the machine was quiet and 25 s under load. The limit for
+the twelve together is 40 s, because the gate-level runs and the mutants
+repeat them many times. The largest run alone takes a quarter of it.
 
 workload
 ~~~~~~~~
@@ -416,8 +419,9 @@ The same target, with the scripts of 959411f, was then run on r15's
 netlists, and with the bench and RTL of release 1.1 on its ECO's netlists
 (r16). Both gave ``BIST FAULT PASS 27 of 27 runs passed``, with the same
 flags as in the table. The bist run now has 23 BIST requests, of which 4 or
-3 see the fault, and a run on a netlist took 45 to 55 s. CI runs the target
-at RTL.
+3 see the fault. On the present RTL and r21's netlists, ``make bist-fault
+BIST_FAULT_JOBS=6`` gave ``BIST FAULT PASS 27 of 27 runs passed`` with the
+same flags, a run on a netlist taking 17 to 31 s. CI runs the target at RTL.
 
 Running by hand
 ---------------

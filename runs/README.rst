@@ -230,10 +230,22 @@ each run is in the file named in the first column.
      - not read
      - not read
 
+   * - `r21_release_1_2.rst`_
+     - 46af09a
+     - release 1.2: one ``make signoff`` from an empty build with ``--record``: SIGNOFF PASS, every own check passing, views read back
+     - +0.330
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 61,900
+     - 947,886
+
 .. _r17_release_1_1.rst: r17_release_1_1.rst
 .. _r18_make_signoff.rst: r18_make_signoff.rst
 .. _r19_make_signoff.rst: r19_make_signoff.rst
 .. _r20_frame_fix.rst: r20_frame_fix.rst
+.. _r21_release_1_2.rst: r21_release_1_2.rst
 .. _r16_eco_bist_entry.rst: r16_eco_bist_entry.rst
 .. _r14_repeatability.rst: r14_repeatability.rst
 .. _r15_release_1_0_2.rst: r15_release_1_0_2.rst
@@ -258,18 +270,16 @@ The layout picture ``cre_layout.png`` is drawn by ``make layout-picture``
 (scripts/layout_picture.py) from the final database, and the congestion
 picture ``cre_congestion.png`` by ``make congestion-picture``
 (scripts/congestion_picture.py) from the global-route database. Each caption
-names the run and database it comes from. ``signoff.csv`` holds the figures
-of the last whole sign-off run of each configuration (r17 for ``cre`` and
-``cre_eco``, whose figures equal r15's and r16's; r18's base and r19's
-plain runs, without ``--record``, passed the record check against it), written by ``signoff run
-signoff/cre.toml --record`` and its ECO twin (``make signoff
-SIGNOFF_FLAGS=--record``); the record check compares later runs with it.
+names the run and database it comes from (r21). ``signoff.csv`` holds the
+figures of the last whole sign-off run of each configuration (r21 for
+``cre``; r17 for ``cre_eco``, release 1.1's ECO, which later commits no
+longer build), written by ``signoff run signoff/cre.toml --record`` (``make
+signoff SIGNOFF_FLAGS=--record``); the record check compares later runs
+with it.
 
 ``stage_digests.txt`` holds the digest of each section of each stage
-database of the release 1.0.2 build (r15, equalled by r17 and r19), and
-``r14_stage_digests.txt`` those of r14's two runs of 4c9fda3 to global
-route. Both are written by ``make stage-digests`` (scripts/stage_digests.py
-and scripts/stage_dump.py). ``eco_stage_digests.txt`` holds those of the
-ECO's four stages in r17 (``make eco-stage-digests``), and
-``ECO_DIGESTS_REFERENCE=runs/eco_stage_digests.txt`` compares a later ECO
-build with them.
+database of the release 1.2 build (r21), and ``r14_stage_digests.txt``
+those of r14's two runs of 4c9fda3 to global route. Both are written by
+``make stage-digests`` (scripts/stage_digests.py and scripts/stage_dump.py).
+``eco_stage_digests.txt`` holds those of release 1.1's four ECO stages in
+r17, which commit 3913100 compares with ``make eco-stage-digests``.

@@ -1,5 +1,5 @@
 r20: the one-beat start-of-frame fix built from an empty build, stopped at the ECO rounds
-========================================================================================
+=========================================================================================
 
 r20 is the first build of the RTL that holds both release 1.1's BIST entry
 change and the fix for a start-of-frame line of one beat (commit 51bbe16).
