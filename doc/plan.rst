@@ -511,6 +511,11 @@ holds the bits below its constant leading one. After the freeze, an RTL
 change needs a reason from a report, a review or a failing test, cited in its
 commit, and the outline below stays as it is.
 
+Two changes have entered since, both in ``cre_frame_ctrl``, each from a
+failing case: an accepted start of frame clears the engine's idle flag at
+once (release 1.1), and a start-of-frame line of one beat ends its frame
+(release 1.2). Neither changes a port, a memory or the outline.
+
 Floorplan and clocking
 ----------------------
 
