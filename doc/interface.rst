@@ -136,7 +136,7 @@ start of frame during the flush                                      early start
 start of frame during a frame                                        the same as during the flush; the interrupted frame's output stops as for a line error
 start of frame while BIST is requested                               discarded with the rest of its line, error event; an active frame ends as after a line error, and a running flush continues
 start of frame after a line error                                    a normal start of frame; the bank written by the failed frame is not valid
-line shorter or longer than ``W/2`` beats                            line error at the ``tlast`` of a short line, or at beat ``W/2 - 1`` of a long line: error event, no further word of the frame is read (word ``c`` of the cut output row still leaves if beat ``2c+2`` of the line arrived, with its specified content if beat ``2c+3`` arrived too and no start of frame was taken before it left; no later word leaves, so the row ends without ``tlast``), no flush, the frame's bank stays not valid; the engine is then in blanking, so each further pixel line before the next start of frame is a line in blanking, discarded and flagged
+line shorter or longer than ``W/2`` beats                            line error at the ``tlast`` of a short line, or at beat ``W/2 - 1`` of a long line: error event, no further word of the frame is read (word ``c`` of the cut output row still leaves if the beat that decides the error is beat ``2c+2`` or later, with its specified content if it is beat ``2c+3`` or later and no start of frame was taken before the word left; no later word leaves, so the row ends without ``tlast``), no flush, the frame's bank stays not valid; the engine is then in blanking, so each further pixel line before the next start of frame is a line in blanking, discarded and flagged
 frame longer than ``H`` lines                                        the frame ends after ``H`` lines; each further line without ``tuser`` is a line in blanking: discarded and flagged unless it is a valid configuration line
 line in blanking without the key                                     discarded, error event
 reset in mid-line or mid-frame                                       see Reset
